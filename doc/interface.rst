@@ -1,0 +1,471 @@
+Voussoir-KFIT interface
+=======================
+
+The block has two clock domains. Everything except the APB slave runs on
+``clk`` (880 MHz, period 1.1364 ns). The APB slave runs on ``pclk``
+(100 MHz, asynchronous to ``clk``). A cycle number in this document is a
+rising edge of ``clk``, counted from the edge that samples an accepted
+``obj_sof`` (cycle 0).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``obj_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - ``obj_data`` holds a word
+   * - ``obj_sof``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - the word is the first of an event (read only with ``obj_valid``)
+   * - ``obj_data``
+     - in
+     - 64
+     - ``clk``
+     - west
+     - object word
+   * - ``cand_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - ``cand_data`` holds a candidate word
+   * - ``cand_data``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - candidate word
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - south
+     - APB clock
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - south
+     - APB3 control
+   * - ``paddr``
+     - in
+     - 16
+     - ``pclk``
+     - south
+     - byte address, bits 1:0 ignored
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - south
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - south
+     - read data
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - south
+     - access completes
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - south
+     - access failed (with ``pready``)
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south
+     - test mode; tables and ``scan_out`` are held off in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - south
+     - chain inputs, 0 to 6 on ``clk`` and 7 on ``pclk``
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - south
+     - chain outputs, 0 while ``scan_mode`` is low
+
+``scan_mode`` and ``scan_en`` must be low in functional mode. With
+``scan_mode`` low, ``scan_out`` is 0 and ``scan_in`` is not read.
+
+Object stream
+-------------
+
+A word is taken when ``obj_valid`` is high at a rising edge of ``clk``.
+There is no backpressure. An event is opened by a word with ``obj_sof``
+high. The sequencer accepts the event when all of these hold:
+
+- ``CTRL.run`` is 1,
+- the core is out of reset (see Resets),
+- no event has been accepted in the previous 87 cycles.
+
+An event whose ``obj_sof`` arrives fewer than 88 cycles after the last
+accepted one is dropped and counted in ``DROP_EARLY``. One that arrives with
+``run`` at 0 is dropped and counted in ``DROP_IDLE``, even when it is also
+early. The words of a dropped
+event are ignored.
+
+The capture window of an accepted event is cycles 0 to 15. It closes early
+at the next ``obj_sof``, accepted or not. The valid words of the window are
+objects 0 to 11 in order of arrival, starting with the ``obj_sof`` word.
+A 13th and later word in the window is ignored and counted in
+``OBJ_OVERFLOW``. A valid word outside any capture window is ignored.
+
+.. list-table:: Object word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 11:0
+     - ``et``, transverse energy
+     - unsigned, LSB 0.5 GeV
+   * - 20:12
+     - ``eta``, pseudorapidity
+     - two's complement, LSB 0.01
+   * - 29:21
+     - ``phi``, azimuth
+     - unsigned, 512 codes a turn
+   * - 31:30
+     - ``type``
+     - 0 jet, 1 electron, 2 muon, 3 no object
+   * - 35:32
+     - ``quality``
+     - unsigned
+   * - 63:36
+     - unused
+     - ignored
+
+An object takes part in the fit (its mask bit is set) when its type is not 3
+and its quality is at least ``QMIN``. An object with a clear mask bit still
+holds its index, so indices always give arrival order.
+
+Candidate stream
+----------------
+
+Every accepted event gives exactly four words on consecutive cycles, with
+``cand_valid`` high. The fourth word leaves at cycle ``L``, the fixed latency
+below, and the first at cycle ``L - 3``. ``cand_data`` is 0 whenever
+``cand_valid`` is low.
+
+.. list-table:: Fixed latency
+   :header-rows: 1
+
+   * - ``LANES``
+     - triplet cap
+     - ``L`` (cycles)
+   * - 1
+     - 27
+     - 252
+   * - 2
+     - 56
+     - 252
+   * - 3
+     - 56
+     - 252
+
+The words are the four best triplets of the event, best first. A triplet
+ranks by its sort key ``{empty, chi2, code}``, lowest first. The code is
+unique in an event, so the order is total and does not depend on which lane
+fitted which triplet. Ties in ``chi2`` go to the lower code. A saturated
+fit (``chi2`` = 0xFFFF) ranks after every unsaturated one and before the
+empty words. An event with fewer than four triplets fills the rest with
+empty words.
+
+.. list-table:: Candidate word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 10:0
+     - ``code``
+     - bits 10:4 pair number (0 to 65), bits 3:0 third object (0 to 11)
+   * - 11
+     - ``empty``
+     - 1 when the word holds no triplet
+   * - 15:12
+     - zero
+     -
+   * - 31:16
+     - ``chi2``
+     - unsigned, 4 fraction bits, 0xFFFF when saturated
+   * - 47:32
+     - fitted pair mass
+     - unsigned, LSB 1/16 GeV
+   * - 63:48
+     - fitted triplet mass
+     - unsigned, LSB 1/16 GeV
+
+An empty word is ``code`` 0x7FF, ``empty`` 1, ``chi2`` 0xFFFF and both masses
+0. The pair of objects ``i < j`` has number ``p = j (j - 1) / 2 + i``
+(01 is 0, 02 is 1, 12 is 2, 03 is 3 and so on). In a triplet, object 1 is
+the lower index of the pair, object 2 the higher one, and object 3 the third
+object.
+
+Registers
+---------
+
+Every register is 32 bits wide and lives in the ``clk`` domain. An access
+crosses a four-phase handshake, so it takes several ``pclk`` cycles
+(``pready`` low in between). Bits that a table does not name read 0 and are
+ignored on write. Counters are 32 bits, wrap, and are cleared only by a core
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``INFO``
+     - RO
+     - see fields
+     - 3:0 ``LANES``, 15:8 triplet cap, 24:16 ``L``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``run``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 1
+     - 0 ``idle``, 1 ``run``, 2 ``busy`` (an accepted event is in flight)
+   * - 0x00C
+     - ``QMIN``
+     - RW
+     - 0
+     - 3:0 lowest quality that takes part
+   * - 0x010
+     - ``RES_MSQ``
+     - RW
+     - 0x0207B3
+     - 23:0 resonance mass squared, pending set
+   * - 0x014
+     - ``WIN_LO``
+     - RW
+     - 0x013880
+     - 23:0 lower window edge, mass squared, pending set
+   * - 0x018
+     - ``WIN_HI``
+     - RW
+     - 0x030D40
+     - 23:0 upper window edge, mass squared, pending set
+   * - 0x01C
+     - ``COMMIT``
+     - WO
+     -
+     - any write moves the pending set to the active set; reads 0
+   * - 0x020
+     - ``ACT_RES_MSQ``
+     - RO
+     - 0x0207B3
+     - 23:0 active resonance mass squared
+   * - 0x024
+     - ``ACT_WIN_LO``
+     - RO
+     - 0x013880
+     - 23:0 active lower edge
+   * - 0x028
+     - ``ACT_WIN_HI``
+     - RO
+     - 0x030D40
+     - 23:0 active upper edge
+   * - 0x030
+     - ``EVENTS``
+     - RO
+     - 0
+     - accepted events
+   * - 0x034
+     - ``DROP_EARLY``
+     - RO
+     - 0
+     - events dropped for an early ``obj_sof``
+   * - 0x038
+     - ``DROP_IDLE``
+     - RO
+     - 0
+     - events dropped with ``run`` at 0
+   * - 0x03C
+     - ``OBJ_OVERFLOW``
+     - RO
+     - 0
+     - words beyond the 12th of an event
+   * - 0x040
+     - ``TRIPLETS``
+     - RO
+     - 0
+     - triplets issued to the fit lanes
+   * - 0x1000 to 0x13FC
+     - ``TAB_JET``
+     - RW
+     -
+     - jet resolution table, 256 words
+   * - 0x1400 to 0x17FC
+     - ``TAB_ELE``
+     - RW
+     -
+     - electron resolution table, 256 words
+   * - 0x1800 to 0x1BFC
+     - ``TAB_MUON``
+     - RW
+     -
+     - muon resolution table, 256 words
+   * - 0x1C00 to 0x1FFC
+     - ``TAB_COSH``
+     - RW
+     -
+     - cosh table, 256 words
+   * - 0x2000 to 0x23FC
+     - ``TAB_COS``
+     - RW
+     -
+     - cos table, 256 words
+   * - 0x2400 to 0x24FC
+     - ``TAB_SEED``
+     - RW
+     -
+     - reciprocal seed table, 64 words; a write goes to every lane, a read
+       comes from lane 0
+
+Masses squared are in units of 1/16 GeV squared (0x0207B3 is 91.19 GeV,
+0x013880 is 70.7 GeV and 0x030D40 is 111.8 GeV). Table formats are given in
+the specification. Table contents are not cleared by either reset, and are
+unknown after power-up until written.
+
+``idle`` is 1 when ``run`` is 0 and no accepted event is in flight. An event
+is in flight from its ``obj_sof`` cycle until its fourth candidate word has
+left.
+
+An access completes with ``pslverr`` in these cases, and then has no effect:
+
+- the address is not in the table above,
+- a write to a read-only register,
+- a table access while ``idle`` is 0,
+- the core is in reset, or enters reset before the access completes.
+
+A write to ``INFO`` or ``STATUS`` is such an error. A read of ``COMMIT``
+returns 0 without error.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - APB table access while the core is running or an event is in flight
+     - ``pslverr``, the table is unchanged and a fit never reads a table
+       that is being written
+   * - ``CTRL.run`` cleared while events are in flight
+     - events already accepted finish and give their four words; later
+       ``obj_sof`` are dropped; ``idle`` rises after the last word
+   * - ``CTRL.run`` set in the same cycle as an ``obj_sof``
+     - the event is dropped unless the write to ``run`` had completed before
+       that cycle
+   * - resonance or window written while running
+     - only the pending set changes; events keep using the active set until
+       ``COMMIT``
+   * - ``COMMIT`` against an ``obj_sof``
+     - each event copies the whole active set at its ``obj_sof``, so it uses
+       either the old set or the new one, never a mix; an ``obj_sof`` after
+       the ``COMMIT`` access has completed uses the new set
+   * - two triplets with the same ``chi2``
+     - the lower code ranks first
+   * - ``obj_sof`` fewer than 88 cycles after an accepted one
+     - dropped with its words and counted; the earlier event is unharmed
+   * - seed table read
+     - comes from lane 0; every lane holds the same contents
+   * - core reset during an APB access
+     - the access completes with ``pslverr``
+   * - APB reset during an access
+     - the access is abandoned; the core completes or ignores it, and the
+       slave starts no new access until the core has answered
+
+Resets
+------
+
+Each reset is synchronous inside the block. Each pin passes through a
+two-flop synchronizer of its own domain. A domain leaves reset at the third
+rising edge of its own clock after its pin rises: an ``obj_sof`` or an APB
+setup phase sampled at that edge is served. The minimum reset length is 40 ns
+(four ``pclk`` periods) for either pin. It covers the two synchronizer stages
+and one handshake phase of the other clock.
+
+A core reset (``rst_n``) alone does the following:
+
+- clears the sequencer, the event buffer, the pair table valid bits, the
+  lanes, the sorter and the output, and drops ``cand_valid``,
+- returns every register to its reset value, so ``run`` is 0 and the
+  resonance and window registers hold the values above,
+- keeps the table contents,
+- ends an APB access in progress with ``pslverr``, and answers every APB
+  access with ``pslverr`` until the reset has ended.
+
+After a core reset software must write the registers again and set ``run``.
+After the reset the core serves a request only once it has seen the request
+low.
+
+An APB reset (``presetn``) alone does the following:
+
+- drops the request; a core access in progress completes and the core lowers
+  its acknowledge once it sees the request low,
+- holds ``pready`` and ``pslverr`` low while the slave is in reset,
+- leaves every register and the core's traffic unchanged.
+
+After an APB reset the slave starts no request before the synchronized
+acknowledge reads low.

@@ -1,0 +1,223 @@
+Voussoir-KFIT specification
+===========================
+
+Voussoir-KFIT is one of the four kinematic fit engines of the Level-1
+topology trigger. The crossing demultiplexer gives it every fourth 40 MHz
+bunch crossing, so one event arrives at most every 88 cycles of the 880 MHz
+core clock. For each event the block forms the mass squared of every pair of
+objects, fits every three-object hypothesis whose pair lies in a mass window,
+constraining that pair to a resonance mass, and returns the four hypotheses
+with the lowest chi-square. It is implemented flat on ASAP7.
+
+The ports, registers and word formats are in the interface document, and
+every operand format and rounding step in the arithmetic document. This
+document gives the units, their schedule, and the clocking, reset and test
+structure. The floorplan and power grid are in the physical design notes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - job
+     - memories
+   * - sequencer
+     - ``u_seq``
+     - input registers, event acceptance, capture window, per-event timers
+       and the pulses that start each unit
+     -
+   * - event buffer
+     - ``u_event``
+     - two halves of 12 objects, resolution lookup, ``b`` per object, the
+       event's copy of the active resonance set
+     - jet, electron and muon tables, 256x32 each
+   * - pair stage
+     - ``u_pair``
+     - one pair a cycle in number order, ``m2`` and the window bit into a
+       double-buffered table of 66 entries
+     - cosh and cos tables, 256x32 each
+   * - combination generator
+     - ``u_comb``
+     - find-next-set-bit over the window bits and the object mask, cap,
+       lane scoreboard, ratio ``r0`` and rescale weights, one triplet a cycle
+     -
+   * - fit lanes
+     - ``u_lane[n].u_fit``
+     - 16-stage recursion, three laps a triplet, then a tail for
+       ``chi2`` and the fitted masses
+     - one 64x28 seed table each
+   * - sorter
+     - ``u_sort``
+     - running top four per lane, merge at the copy, square roots, the four
+       candidate words
+     -
+   * - register file
+     - ``u_regs``
+     - APB slave on ``pclk``, four-phase handshake into ``clk``,
+       registers, counters, resonance reciprocal, table access
+     -
+
+``LANES`` sets the size. It is 2, chosen at the first synthesis (see the
+runs table). It may be 1 to 3.
+
+Event schedule
+--------------
+
+Every accepted event follows the same schedule, counted in ``clk`` edges
+from the edge that samples its ``obj_sof`` word. The schedule does not
+depend on the event's contents, so the output time is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 0 to 15
+     - capture window, objects registered as they arrive
+   * - 1 to 22
+     - resolution lookup and ``b``, one object a cycle
+   * - 16
+     - pair stage starts, one pair a cycle in number order
+   * - by 90
+     - all 66 pair entries of the event's bank written
+   * - 90
+     - generator starts; its first triplet reaches a lane at 106
+   * - by 176
+     - last triplet of the event has reached its lane (at most 56)
+   * - by 239
+     - last result has reached the sorter (decision + 16 + 48 + 10)
+   * - 240
+     - copy: the sorter merges the event's top four and restarts
+   * - 249 to 252
+     - the four candidate words are sampled at the east edge
+
+The fixed latency ``L`` is 252 cycles (286 ns) for every ``LANES``. The
+limit of the requirements is three event windows, 264 cycles.
+
+The event buffer half and the pair bank of an event are reused by the
+event after next, which cannot start before edge 176. The generator reads
+its operands only until then. The first result of the next event reaches
+the sorter no earlier than edge 88 + 90 + 16 + 48 + 10 = 252, after the copy
+at 240, so one running top four per lane serves every event.
+
+Triplet cap and throughput
+--------------------------
+
+The generator enumerates up to ``min(56, 29 LANES)`` triplets an event. One
+lane retires one iteration per cycle and holds 16 triplets for 48 cycles
+each. With two lanes and greedy issue the first 32 triplets enter in 32
+cycles, the next 24 as slots free from cycle 48, and the last enters 71
+cycles after the first decision. The pattern is the same for every event,
+because the slots of the previous event are free by then.
+
+The cap and the latency were checked with the reference model on 32 and on
+200 back-to-back full events for each ``LANES`` (the model notes give the
+command). One lane cannot hold the cap of 29 that the requirements give.
+With 29 its results drift 5 cycles an event later, and with 28 the last one
+reaches the sorter at edge 243, after the copy. The largest cap that holds
+at one lane is 27. The requirements' cap of ``min(56, 29 LANES)`` holds at
+two and three lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cap
+     - last result (edge)
+     - ``L``
+   * - 1
+     - 27
+     - 237
+     - 252
+   * - 2
+     - 56
+     - 235
+     - 252
+   * - 3
+     - 56
+     - 219
+     - 252
+
+Lane recursion
+--------------
+
+The lane carries the ratio ``r = m2 / M2`` and the two scale factors. One
+lap is 16 cycles, and each triplet runs three laps. The recursion has the
+following stages, with every multiply in two pipeline stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 1
+     - leading-zero count of ``r``, normalized mantissa, seed address
+   * - 2
+     - seed SRAM read
+   * - 3 to 4
+     - Newton multiply ``n x0``; in parallel ``u = w12 (1 - r)``
+   * - 5 to 6
+     - Newton multiply ``x0 (2 - n x0)``
+   * - 7
+     - shift to ``c = 1 / r``, ``c - 1``
+   * - 8 to 11
+     - ``v_i = w_i (c - 1)`` then ``s_i v_i``; ``r' = 1 + u (c - 1)``
+   * - 12 to 16
+     - saturation, lap count, slot write-back
+
+We use the ratio form so that the correction ``c`` is a shift of the
+reciprocal rather than a third multiply. The ratio needs ``1 / M2``, which
+is computed once per ``COMMIT`` by a sequential divider in the register
+file. ``r0 = m12 / M2`` is formed in the generator.
+
+Clocks and resets
+-----------------
+
+``clk`` drives everything except the APB slave. ``pclk`` drives the APB
+slave, its request and acknowledge logic, and the ``pclk`` side
+synchronizers. Every register reset is synchronous, because ASAP7 has no
+scan flop with an asynchronous reset. Each reset pin goes to a two-flop
+synchronizer of its own domain and nowhere else. Datapath registers have no
+reset. Valid bits, counters and state do.
+
+Clock gates are the kit's integrated clock gate behind a wrapper, with the
+test enable on ``scan_en``. The enable is ORed with the domain's reset, so a
+synchronous reset always reaches the flops behind a gate. Gates sit on the
+event buffer halves, the pair table banks and the configuration registers.
+
+The APB to core crossing is a four-phase handshake. Address, write data and
+direction are held in ``pclk`` flops while the request is high, and read
+data and the error bit in ``clk`` flops while the acknowledge is high. The
+request, the acknowledge and a core-in-reset flag each cross through a
+two-flop synchronizer without reset. The crossing paths are bounded by a
+maximum delay of one ``clk`` period, and their hold checks are removed,
+because the handshake samples the held data only once the synchronized
+request or acknowledge shows it is stable.
+
+The behaviour of each reset alone, and the minimum reset length of 40 ns,
+are given in the interface document. The length covers two synchronizer
+stages of the slower clock (20 ns) and one handshake phase of the other
+clock.
+
+Test
+----
+
+Scan is inserted by our own database script, because the stock scan
+replacement fails on this kit. Flops are swapped to the kit's scan flop and
+stitched by placement into seven chains on ``clk`` and one on ``pclk``, so no
+chain mixes clocks and no lockup latch is needed. No chain ends on the first
+stage of a synchronizer. The SRAM wrappers hold chip enable low while
+``scan_mode`` is high. ``scan_out`` is 0 in functional mode.
+
+Margins for the kit update
+--------------------------
+
+The kit update raises wire capacitance by 12% on M1 to M3 and by 8% on M4
+to M7, and bans the SLVT flops, the xp33 drive strengths and the three-input
+AOI and OAI stacks. The outline, pins, macros and grid stay fixed through
+it. We therefore keep setup slack at the slow corner and whitespace in the
+frozen design, so that the ECO can resize and swap cells in place. The
+margin figures are in the physical design notes.

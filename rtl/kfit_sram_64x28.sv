@@ -1,0 +1,26 @@
+// Wrapper of a 64x28 single-port seed SRAM.
+module kfit_sram_64x28 (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [5:0]  addr,
+  input  logic [27:0] wdata,
+  output logic [27:0] rdata
+);
+
+  // Chip enable is held low in test mode so that scan shift never reads or writes the table.
+  logic ce_func;
+
+  assign ce_func = ce & ~scan_mode;
+
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (ce_func),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
