@@ -215,7 +215,6 @@ module kfit
   logic [LANES-1:0]    tri_valid;
   logic [RATIO_W-1:0]  tri_r0;
   logic [WEIGHT_W-1:0] tri_w1;
-  logic [WEIGHT_W-1:0] tri_w2;
   logic [W12_W-1:0]    tri_w12;
   logic [B_W-1:0]      tri_b1;
   logic [B_W-1:0]      tri_b2;
@@ -243,7 +242,6 @@ module kfit
     .tri_valid  (tri_valid),
     .tri_r0     (tri_r0),
     .tri_w1     (tri_w1),
-    .tri_w2     (tri_w2),
     .tri_w12    (tri_w12),
     .tri_b1     (tri_b1),
     .tri_b2     (tri_b2),
@@ -266,11 +264,11 @@ module kfit
     kfit_lane u_fit (
       .clk        (clk),
       .rst        (rst),
+      .scan_en    (scan_en),
       .scan_mode  (scan_mode),
       .in_valid   (tri_valid[lane]),
       .in_r0      (tri_r0),
       .in_w1      (tri_w1),
-      .in_w2      (tri_w2),
       .in_w12     (tri_w12),
       .in_b1      (tri_b1),
       .in_b2      (tri_b2),
