@@ -381,7 +381,8 @@ reset.
      - reciprocal seed table, 64 words; a write goes to every lane, a read
        comes from lane 0
 
-Masses squared are in units of 1/16 GeV squared (0x0207B3 is 91.19 GeV,
+``COMMIT`` stores ``max(1, RES_MSQ)``, so ``ACT_RES_MSQ`` reads 1 after a
+commit of 0. Masses squared are in units of 1/16 GeV squared (0x0207B3 is 91.19 GeV,
 0x013880 is 70.7 GeV and 0x030D40 is 111.8 GeV). Table formats are given in
 the specification. Table contents are not cleared by either reset, and are
 unknown after power-up until written.
@@ -431,10 +432,13 @@ Where requests meet
    * - seed table read
      - comes from lane 0; every lane holds the same contents
    * - core reset during an APB access
-     - the access completes with ``pslverr``
+     - the access completes with ``pslverr`` if the reset reaches the core
+       before the core has answered; an access that the core had already
+       answered may complete normally
    * - APB reset during an access
-     - the access is abandoned; the core completes or ignores it, and the
-       slave starts no new access until the core has answered
+     - the access is abandoned; the core finishes it and drops its answer,
+       and the slave opens a new request once the synchronized acknowledge
+       reads low
 
 Resets
 ------
@@ -442,7 +446,13 @@ Resets
 Each reset is synchronous inside the block. Each pin passes through a
 two-flop synchronizer of its own domain. A domain leaves reset at the third
 rising edge of its own clock after its pin rises: an ``obj_sof`` or an APB
-setup phase sampled at that edge is served. The minimum reset length is 40 ns
+setup phase sampled at that edge is served. The slave takes an access in
+its access phase, one ``pclk`` edge after the setup phase.
+
+The core-in-reset flag reaches the slave through two ``pclk`` flops. After a
+core reset, an access whose setup phase is sampled at the second ``pclk``
+edge after the core leaves reset, or later, is served. One sampled at the
+first such edge ends with ``pslverr``. The minimum reset length is 40 ns
 (four ``pclk`` periods) for either pin. It covers the two synchronizer stages
 and one handshake phase of the other clock.
 
