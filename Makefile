@@ -1,0 +1,40 @@
+# Voussoir-KFIT build: model, bench, flow, sign-off and hand-off views.
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+
+.PHONY: all ci model-test vectors bench-check early floorplan-check four-state signoff views clean
+
+all: final
+
+# MODEL
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+# FUNCTION
+bench-check:
+	signoff run signoff/kfit.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/kfit.function
+
+four-state:
+	bash scripts/four_state.sh
+
+# PLACED DESIGN
+early: gplace
+	signoff run signoff/kfit.toml --early $(FLOW_OUT)/placed.odb -j $(SIGNOFF_CORES) --out build/signoff/kfit.early
+
+floorplan-check: flow-check
+
+# CI: model, bench and mutants, flow through global placement, early sign-off, floorplan targets
+ci: model-test bench-check four-state flow-check early
+
+# SIGN-OFF
+signoff: final four-state
+	signoff run signoff/kfit.toml -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf build/flow build/signoff
