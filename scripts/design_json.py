@@ -20,6 +20,7 @@ runs = [
     "+test=early_sof",
     "+test=resets",
     "+test=apb_rules",
+    "+test=weights",
 ]
 
 design = {

@@ -1,0 +1,396 @@
+Voussoir-KFIT physical design
+=============================
+
+The block is implemented flat on ASAP7 with OpenROAD-flow-scripts and our
+own hooks in ``flow/``. The floorplan follows the data flow from west to
+east: objects enter on the west edge into the event buffer and its three
+resolution tables, the pair stage and its two angle tables sit in the
+middle, and the two fit lanes fill the east, with the candidates leaving on
+the east edge between them. The APB slave and the scan ports share the
+south edge west of lane 1.
+
+Outline
+-------
+
+The outline is a rectangle of 1.4:1 (width to height) sized for 56%
+utilization. Utilization counts the cell area of the placed design after
+scan insertion and global placement, before the clock tree and repair
+(taps in, fill and decap out), plus the macro area, over the core area.
+``scripts/utilization.tcl`` measures it on any database, and ``make
+gplace`` and ``make final`` write it to ``utilization.txt`` and
+``utilization_final.txt`` beside the results.
+
+We sized the core from the first synthesis of the full RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - synthesized logic, flops as DFFHQN
+     - 19,297
+   * - scan flops (20,739 swaps of DFFHQN for SDFH, +0.073 each)
+     - +1,512
+   * - taps, port buffers, timing-driven growth in global placement
+     - +987
+   * - placed cell area (measured)
+     - 21,796
+   * - seven tables (5 x 351.1 + 2 x 87.8)
+     - 1,931
+   * - core at 56% (placed cells and tables / 0.56)
+     - 42,370
+
+The core is 244.566 x 174.69 um (4,529 sites by 647 rows, 42,723 um2), which
+gives 55.5% with the measured cell area. The die adds a margin of 2.16 um
+(8 rows) on each side for the pins, so it is 248.886 x 179.01 um. The
+settings are ``KFIT_CORE_WIDTH`` and ``KFIT_CORE_HEIGHT`` in
+``flow/config.mk``, and the outline is fixed once the RTL is frozen.
+
+Floorplan
+---------
+
+``flow/floorplan.tcl`` runs after the core is made (``POST_FLOORPLAN_TCL``).
+It finds every table by its master and its name pattern, places it with
+``place_macro`` and marks it ``FIRM``, so the macro placer leaves it alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - width
+     - contents
+   * - west
+     - 58.7 um (24%)
+     - input registers, event buffer, jet, electron and muon tables
+   * - middle
+     - 51.4 um (21%)
+     - pair stage and pair table, cosh and cos tables, generator on its
+       east side
+   * - east
+     - 134.5 um (55%)
+     - lane 0 in the north half, lane 1 in the south half, sorter and
+       output registers on the east edge between them
+
+The 256x32 tables (8.36 x 42 um) stand flush with the north core edge, each
+behind a 5 um channel on its west side. Their pins are all on the west edge
+on M4, with read data at one end and address, enables and clock at the
+other. We place them in MX, so the pins face their channel and the address,
+enables and clock sit at the south end, next to the logic under the tables.
+The jet, electron and muon tables start at the west core edge, and the cosh
+and cos tables at the west edge of the middle band.
+
+Each 64x28 seed table (14.63 x 6 um) is placed at the middle of its lane's
+region, in R0 with its pins facing west towards the generator, because the
+seed read is inside the lane's 16-cycle loop. A 3 um channel lies on its pin
+side.
+
+Every channel is a soft placement blockage. Global placement keeps logic
+out of it, while repair and legalization may still put buffers there. The
+channel width is set by the wires rather than by the buffers: 74 signal
+pins leave each 42 um edge, and 5 um holds 138 M3 and 104 M5 tracks to turn
+them south. Five hold buffers on each of the 42 inputs (BUFx2 or HB1xp67,
+0.07 um2 each) take about 15 um2, 7% of the 210 um2 channel. Rows are cut
+1 um around every table (``MACRO_ROWS_HALO_X``, ``MACRO_ROWS_HALO_Y``).
+
+After global placement the unit centres fall where the plan puts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - centre (um)
+   * - ``u_event``
+     - 2,037
+     - 36, 112
+   * - ``u_pair``
+     - 3,872
+     - 65, 71
+   * - ``u_comb``
+     - 2,436
+     - 81, 98
+   * - ``u_lane[0]``
+     - 5,349
+     - 161, 116
+   * - ``u_lane[1]``
+     - 5,322
+     - 146, 45
+   * - ``u_sort``
+     - 1,116
+     - 219, 84
+   * - ``u_regs``
+     - 594
+     - 41, 38
+
+Pins
+----
+
+``flow/pins.tcl`` constrains each group of ports to its edge segment before
+pin placement (``PRE_IO_PLACEMENT_TCL``), and the pin placer orders them
+within the segment after the cells placed so far. Pins on the west and east
+edges are on M4, pins on the south edge on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - segment
+   * - ``obj_valid``, ``obj_sof``, ``obj_data``, ``clk``, ``rst_n``
+     - west
+     - from 4 um to 46 um below the top, under the tables
+   * - ``cand_valid``, ``cand_data``
+     - east
+     - 60 um centred on the middle, between the lanes
+   * - APB (``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
+       ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``) and scan
+       (``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``)
+     - south
+     - from 4 um to the west edge of the lane 1 region
+   * - ``VDD``, ``VSS``
+     - top
+     - M9 straps
+
+Constraints
+-----------
+
+There are two modes, each with its own file, arranged by clock and then by
+interface. Times are in ps and loads in fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``flow/kfit_func.sdc``
+     - ``flow/kfit_shift.sdc``
+   * - ``clk``
+     - 1136.4 ps, uncertainty 35 setup, 10 hold
+     - 10 ns, same uncertainty
+   * - ``pclk``
+     - 10 ns, uncertainty 300
+     - 10 ns, uncertainty 300
+   * - ``scan_mode``, ``scan_en``
+     - 0 by case analysis
+     - 1 by case analysis
+   * - object stream in, candidate stream out
+     - 500 ps in, 620 ps out (``clk``)
+     - 5 ns both ways
+   * - APB in and out
+     - 5 ns both ways (``pclk``)
+     - 5 ns both ways
+   * - ``scan_in``, ``scan_out``
+     - chains 0 to 6 on ``clk``: 500 in, 620 out; chain 7 on ``pclk``: 5 ns
+     - 5 ns both ways, chain 7 on ``pclk``
+   * - ``rst_n``, ``presetn``
+     - asynchronous: one ``clk`` period, no hold check
+     - asynchronous: one ``clk`` period, no hold check
+   * - ``pclk`` to ``clk`` and back
+     - one ``clk`` period, no hold check
+     - one ``clk`` period, no hold check
+
+Both files take 5% derates early and late on cells and nets, and 10% on the
+tables, whose only view is typical. Every input is driven by a
+BUFx4_ASAP7_75t_R, clocks included, and every output carries 5 fF. Port
+delays count from the mean clock arrival at the registers (``at_mean_arrival``
+from the sign-off package), so they follow the tree once it is built.
+
+The crossings are the four-phase handshake between the APB slave and the
+core. Request, acknowledge and the core-in-reset flag pass through
+two-flop synchronizers without reset, and the address, write data and
+direction (and the read data on the way back) are held while the request
+(acknowledge) is high. Every path between the clocks is bounded to one core
+period with ``-ignore_clock_latency``, so the held word settles before its
+synchronized request is seen, and has no hold check. The reset pins are
+bounded in the same way into their synchronizers. There is no false path
+for setup and no clock group.
+
+The flow reads the functional file with ``KFIT_SCAN_FREE`` set, which
+leaves ``scan_mode`` and ``scan_en`` open and untimed. The scan input of
+every flop is timed in any case, because SDFH's setup arcs carry no
+condition, and with ``scan_mode`` open the path from each chain's last flop
+to ``scan_out`` is repaired too. The port delays are read again after the
+clock tree (``flow/post_cts.tcl``), with ``clock_tree_built`` set, ahead of
+timing repair.
+
+Synthesis
+---------
+
+Synthesis runs at the slow corner (``CORNER = WC``: SS, 0.63 V, 100 C) with
+the slang front end and the file list of ``design.json``
+(``flow/design_files.py``), so the flow and sign-off read the same RTL.
+Following the kit notes for designs of this size, the adder map is empty,
+Yosys runs without its own ABC pass (``SYNTH_ARGS = -noabc``) and the flow's
+ABC maps for delay, with LVT, RVT and SLVT available and LVT first, so that
+flops and clock buffers are LVT.
+
+``DONT_USE_CELLS`` must be given on make's command line, because the
+platform sets it after our configuration. ``flow/flow.mk`` keeps the
+platform's bans of the weak x1p and xp cells but frees the HB delay cells
+(HB1xp67 to HB4xp67) for hold repair, bans DFFHQx4 (it has no scan twin, so
+every flop maps to DFFHQN), bans the falling-edge scan flops, and bans every
+ICG except ICGx1, which the clock gate wrapper instantiates.
+
+Scan
+----
+
+``flow/scan_insert.tcl`` inserts scan by odb, because the stock scan
+replacement fails on this kit and ``execute_dft_plan`` mixes clocks within
+a chain.
+
+- After the floorplan, every DFFHQNx1 to x3 becomes the SDFHx1 to x3 of the
+  same threshold flavour. odb only swaps masters with equal pins, so the
+  scan flop is a new instance that takes over D, CLK and QN and then the
+  name. Any other sequential cell stops the flow.
+- After global placement, the flops of each clock (as the timer sees them,
+  through the clock gates) are ordered along a serpentine of 2.7 um bands
+  and cut into 7 chains on ``clk`` and 1 on ``pclk``. No chain mixes clocks,
+  so no lockup latch is needed.
+- SE goes to ``scan_en``, the head's SI to ``scan_in[n]``, and the tail's QN
+  to the input of placeholder buffer ``n`` in ``u_scan_tail``, whose tie cell
+  is then removed. A chain never ends on a synchronizer's first stage: such
+  a flop is moved away from the tail.
+- SDFH has only QN, so every stage inverts. The order of each chain, from
+  ``scan_in`` to ``scan_out``, is written to ``scan_chains.txt`` in the
+  build folder for the scan shift simulation.
+
+On the full RTL the chains hold 2,950 or 2,951 flops on ``clk`` and 88 on
+``pclk``.
+
+Clocking
+--------
+
+The ``clk`` tree drives flops, clock gates and tables. Clock wires are
+estimated on M5 (``set_wire_rc -clock -layer M5``) rather than at the
+platform's 51 ohm/um average, and the tree is routed from M4 up. Before
+the tree is built (``flow/pre_cts.tcl``) the tables' clock pins are taken
+off the net, so that the tree builder does not give them a macro tree of
+their own, clocked well ahead of the flops. Afterwards
+(``flow/post_cts.tcl``) each table gets a leaf buffer of its own, driven
+from the same tree net as the leaf buffer of the nearest ungated flop and
+placed in the table's pin channel.
+
+Timing repair runs after the tree at the slow and fast corners
+(``CORNERS = slow fast``), setup with a margin of 10 ps and hold with
+15 ps. ``pclk`` drives only the APB slave, its synchronizers and the chain
+7 flops.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one grid for VDD and VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on every row
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps as in the kit's grid
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps as in the kit's grid
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - joins M6 to the mesh
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - mesh and block pins
+
+- The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from
+  M8 to M9 0.114 um, because pdngen's default arrays break the deck's cut
+  spacing there.
+- M8 and M9 get a resistance (8.4 and 8.9 mohm per square) in
+  ``flow/set_rc.tcl``, since the platform gives them none and the drop
+  analysis stops without it (PSM-0021).
+- The tables bring VDD and VSS as M4 bars across their width. A macro grid
+  puts M5 straps (0.12 um at 2.16 um) over each table, joined to the bars
+  below and to the M6 straps above: 220 vias per net on each 256x32 table
+  and 56 on each 64x28 table.
+- Signals stay on M2 to M7 (``MAX_ROUTING_LAYER = M7``), and M8 and M9 carry
+  only the grid.
+
+For the static drop the tables count 2.0 mW per 256x32 and 0.8 mW per 64x28,
+11.6 mW in all. The limit is 2% of the supply.
+
+Flow and checks
+---------------
+
+``flow/flow.mk`` holds the stages, which the top Makefile includes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ORFS steps
+     - result
+   * - ``synth``
+     - Yosys, odb
+     - ``build/flow/base/synth.v``
+   * - ``floorplan``
+     - floorplan, macros, taps, grid
+     - ``2_floorplan.odb``
+   * - ``gplace``
+     - global placement, pins, global placement with pins, scan stitch
+     - ``build/flow/base/placed.odb``, ``scan_chains.txt``
+   * - ``place``
+     - repair_design, detailed placement, setup repair
+     - ``3_place.odb``
+   * - ``cts``
+     - clock tree, table clocks, repair
+     - ``4_cts.odb``
+   * - ``route``, ``final``
+     - global and detailed routing, fill, reports
+     - ``6_final.odb``, ``6_final.gds``
+
+Every stage runs at 8 threads pinned to CPUs 7 to 14 (``FLOW_CORES``,
+``FLOW_CPUS``) and keeps the database of each step. ``flow/stage.sh`` runs a
+stage only when the content of its inputs has changed since its last
+successful run: the previous stage's database, the stage's own scripts, the
+``DESIGN`` section and the stage's own section of ``flow/config.mk``, and
+the make command. Dates play no part. ``FLOW_ONLY=1`` runs one stage on the
+results at hand, without its upstream stages.
+
+``make flow-check`` holds the placed database to the plan:
+
+- ``scripts/check_placed.tcl`` reads each mode's constraints on the placed
+  database and fails on an unconstrained endpoint, a constraint that matches
+  no object or no path, a macro off the grid, outside the core, overlapping
+  another or not fixed, and a supply pin off its net, a supply without a
+  block pin or a grid that does not reach every fixed instance. In shift
+  mode OpenSTA passes no clock edge through a clock gate whose SE is held
+  at 1, so the registers behind the gates read as unconstrained there. The
+  check counts those apart and leaves them to sign-off, which times them.
+- ``scripts/check_floorplan.py`` checks the aspect ratio, utilization
+  between 54% and 58%, the band, edge and orientation of every table, the
+  soft keep-out on each pin side, the edge and layer of every pin, supply
+  pins on M9 only, no special wiring on signal nets, routing layers M2 to
+  M7, and the chains traced in the database: 7 on ``clk`` and 1 on
+  ``pclk``, none mixing clocks, each ending on its ``scan_out`` buffer and
+  as long as ``scan_chains.txt`` says.
+
+``make flow-check-faults`` shows each check failing on its case under
+``tests/cases``: ``placed_unmatched_port`` bounds a port that does not
+exist, and ``floorplan_turned_table`` turns the cos table to R0 and removes
+the jet table's channel.

@@ -1,0 +1,102 @@
+# SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+FLOW_VARIANT ?= base
+FLOW_CORES ?= 8
+FLOW_CPUS ?= 7-14
+FLOW_DESIGN_JSON ?= design.json
+FLOW_OVERRIDES ?=
+# FLOW_ONLY=1 runs the named stage on the results at hand, without its
+# upstream stages, while the RTL moves under a floorplan study.
+FLOW_ONLY ?=
+
+FLOW_DIR := $(abspath flow)
+FLOW_WORK := $(abspath $(FLOW_BUILD))
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/kfit/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/kfit/$(FLOW_VARIANT)
+FLOW_OUT := $(FLOW_WORK)/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so only make's command line wins.
+# Besides its xp and x1p bans: HB delay cells free for hold repair, plain
+# flops without Q (DFFHQx4 has no scan twin), and ICGx1 kept for the RTL.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
+  SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4_ASAP7*
+
+FLOW_MAKE = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  KFIT_DESIGN_JSON=$(abspath $(FLOW_DESIGN_JSON)) WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_OVERRIDES)
+
+FLOW_STAGE = $(FLOW_DIR)/stage.sh
+
+FLOW_RTL = $(abspath $(FLOW_DESIGN_JSON)) \
+  $(shell python3 $(FLOW_DIR)/design_files.py $(FLOW_DESIGN_JSON) files 2>/dev/null)
+
+FLOW_SCRIPTS_FLOORPLAN = $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan_insert.tcl
+FLOW_SCRIPTS_PLACE = $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/set_rc.tcl
+FLOW_SCRIPTS_CTS = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/kfit_func.sdc $(FLOW_DIR)/set_rc.tcl
+
+# STAGES
+.PHONY: synth floorplan gplace place cts route final flow-check flow-check-faults
+
+synth:
+	$(FLOW_STAGE) synth $(FLOW_RESULTS) $(FLOW_RESULTS)/1_synth.odb "DESIGN SYNTHESIS" \
+	  "$(FLOW_RTL) $(FLOW_DIR)/kfit_func.sdc" -- \
+	  $(FLOW_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(FLOW_OUT)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUT)/synth.v
+
+floorplan: $(if $(FLOW_ONLY),,synth)
+	$(FLOW_STAGE) floorplan $(FLOW_RESULTS) $(FLOW_RESULTS)/2_floorplan.odb "DESIGN FLOORPLAN" \
+	  "$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_SCRIPTS_FLOORPLAN)" -- \
+	  $(FLOW_MAKE) do-floorplan
+
+gplace: $(if $(FLOW_ONLY),,floorplan)
+	$(FLOW_STAGE) gplace $(FLOW_RESULTS) $(FLOW_RESULTS)/3_3_place_gp.odb "DESIGN PLACEMENT" \
+	  "$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS_PLACE)" -- \
+	  $(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_OUT)/placed.odb
+	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_OUT)/scan_chains.txt
+	KFIT_ODB=$(FLOW_OUT)/placed.odb openroad -exit -no_splash scripts/utilization.tcl \
+	  | tee $(FLOW_OUT)/utilization.txt
+
+place: $(if $(FLOW_ONLY),,gplace)
+	$(FLOW_STAGE) place $(FLOW_RESULTS) $(FLOW_RESULTS)/3_place.odb "DESIGN PLACEMENT" \
+	  "$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_DIR)/post_place.tcl" -- \
+	  $(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(if $(FLOW_ONLY),,place)
+	$(FLOW_STAGE) cts $(FLOW_RESULTS) $(FLOW_RESULTS)/4_cts.odb "DESIGN CLOCK_TREE" \
+	  "$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SCRIPTS_CTS)" -- \
+	  $(FLOW_MAKE) do-cts
+
+route: $(if $(FLOW_ONLY),,cts)
+	$(FLOW_STAGE) route $(FLOW_RESULTS) $(FLOW_RESULTS)/5_route.odb "DESIGN ROUTING" \
+	  "$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc" -- \
+	  $(FLOW_MAKE) do-route
+
+final: $(if $(FLOW_ONLY),,route)
+	$(FLOW_STAGE) final $(FLOW_RESULTS) $(FLOW_RESULTS)/6_final.odb "DESIGN FINISHING" \
+	  "$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_DIR)/set_rc.tcl" -- \
+	  $(FLOW_MAKE) do-finish
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_OUT)/
+	KFIT_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash scripts/utilization.tcl \
+	  | tee $(FLOW_OUT)/utilization_final.txt
+
+# CHECKS
+FLOW_PLACED_CHECK = openroad -exit -no_splash -threads $(FLOW_CORES) scripts/check_placed.tcl
+FLOW_FAULTS = tests/cases
+
+flow-check: $(if $(FLOW_ONLY),,gplace)
+	KFIT_ODB=$(FLOW_OUT)/placed.odb KFIT_SDC=flow/kfit_func.sdc $(FLOW_PLACED_CHECK)
+	KFIT_ODB=$(FLOW_OUT)/placed.odb KFIT_SDC=flow/kfit_shift.sdc $(FLOW_PLACED_CHECK)
+	python3 scripts/check_floorplan.py $(FLOW_OUT)/placed.odb $(FLOW_OUT)/scan_chains.txt
+
+# Each check must fail on its fault case.
+flow-check-faults: $(if $(FLOW_ONLY),,gplace)
+	! KFIT_ODB=$(FLOW_OUT)/placed.odb KFIT_SDC=$(FLOW_FAULTS)/placed_unmatched_port/kfit_func.sdc $(FLOW_PLACED_CHECK)
+	KFIT_ODB=$(FLOW_OUT)/placed.odb KFIT_BAD_ODB=$(FLOW_OUT)/turned_table.odb \
+	  openroad -exit -no_splash $(FLOW_FAULTS)/floorplan_turned_table/mutate.tcl
+	! python3 scripts/check_floorplan.py $(FLOW_OUT)/turned_table.odb $(FLOW_OUT)/scan_chains.txt

@@ -1,0 +1,65 @@
+set block [ord::get_db_block]
+
+# TABLE CLOCKS
+# Each table's clock pin gets a leaf buffer of its own, driven from the
+# same tree net as the leaf buffer of the nearest ungated flop, so that the
+# table is clocked with its logic.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves [list $inst [$iterm getInst]]
+    }
+  }
+}
+dict for {name root} $::kfit_table_clocks {
+  set table [$block findInst $name]
+  set pin [$table findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set distance 0
+  foreach pair $leaves {
+    lassign [[lindex $pair 0] getLocation] fx fy
+    set d [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $d < $distance} {
+      set best [lindex $pair 1]
+      set distance $d
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 931 "No clock tree leaf for $name."
+  }
+  set upper [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] "${name}_clkbuf"]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {$x - 2000}] $y
+  $buffer setPlacementStatus PLACED
+}
+
+# REPAIR
+# Port budgets follow the built tree, so the constraints are read again now
+# that register clock arrivals exist.
+set ::clock_tree_built 1
+source $::env(KFIT_SDC_FUNC)
+estimate_parasitics -placement
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns

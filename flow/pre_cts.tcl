@@ -1,0 +1,13 @@
+# The tree builder would give the tables a macro tree of their own, clocked
+# well ahead of the flops. Their clock pins are taken off the net here and
+# hung on the register tree after it is built (post_cts.tcl).
+set ::kfit_table_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} continue
+  dict set ::kfit_table_clocks [$inst getName] [$net getName]
+  $pin disconnect
+}
+utl::info FLW 930 "Took [dict size $::kfit_table_clocks] table clock pins off the tree."
