@@ -26,6 +26,13 @@ name = "shift"
 sdc = ["flow/kfit_shift.sdc"]
 
 # SCAN
+# The scan inputs are read in functional mode only by the unselected scan
+# input of each flop, so they get the object stream's budget there.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
