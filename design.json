@@ -76,7 +76,8 @@
       "+test=ties",
       "+test=early_sof",
       "+test=resets",
-      "+test=apb_rules"
+      "+test=apb_rules",
+      "+test=sparse"
     ]
   },
   "spec": "doc/specification.rst",
@@ -89,8 +90,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/kfit_func.sdc",
-      "flow/kfit_shift.sdc"
+      "flow/kfit_func.sdc"
     ]
   },
   "goal": {

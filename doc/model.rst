@@ -194,6 +194,10 @@ Each case runs with ``LANES = 2``, a cap of 56 and ``L = 252``.
      - 654
      - 5
      - ``obj_sof`` 10, 40, 60 and 87 cycles after an accepted one, dropped with their words
+   * - ``sparse``
+     - 55709
+     - 631
+     - three fitted objects an event among masked and type-3 ones, tables at their limits (cosh entry 0, seed entries 0x3FFFF and 0), later events chosen so that every bit of the logic seed table shows in a candidate word
 
 Readings of the specification
 -----------------------------

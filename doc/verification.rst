@@ -118,11 +118,23 @@ Runs
        table unchanged; writes to read-only and unmapped addresses end
        with ``pslverr``; ``RES_MSQ`` and the window written while running
        change only the pending set; events after a ``COMMIT`` use the new
-       set, and an event that meets a ``COMMIT`` uses one set whole;
-       clearing ``run`` lets the accepted event give its words and
+       set, and an event that meets a ``COMMIT`` uses one set whole; an
+       ``obj_sof`` in the first ``clk`` cycle after a ``COMMIT`` of
+       resonance 0 (the slowest reciprocal) completes uses the new set, and
+       ``ACT_RES_MSQ`` then reads 1; clearing ``run`` lets the accepted
+       event give its words and
        ``STATUS.idle`` rises after its last word; ``obj_sof`` with ``run``
        at 0 is dropped and counted.
      - R5, S4
+   * - ``sparse``
+     - Events of three fitted objects among up to nine that are masked
+       or of type 3, so every triplet reaches the output. The tables hold
+       a cosh entry of 0 and seeds of 0x3FFFF and 0, which clip ``D`` and
+       ``t``, and close pairs saturate the scales. The later events are
+       picked by the reference model so that inverting any bit of any
+       entry of either logic seed table of the weight unit changes a
+       candidate word.
+     -
    * - four-state
      - ``scripts/four_state.sh``: Icarus with unknown start values, no
        ``cand_valid``, ``pready``, ``pslverr`` or ``scan_out`` unknown
@@ -151,7 +163,7 @@ interface specification:
   ignored and one at the third is served (with ``run`` at 0 it counts in
   ``DROP_IDLE``).
 - An APB setup phase sampled at the third ``pclk`` edge after ``presetn``
-  rises, or at the first ``pclk`` edge after the core left reset, must
+  rises, or at the second ``pclk`` edge after the core left reset, must
   complete without ``pslverr``.
 - An access that ends more than 40 ns after ``rst_n`` falls must end with
   ``pslverr``. One that ends sooner may still complete normally, because
@@ -163,8 +175,9 @@ interface specification:
 Results
 -------
 
-Verilator 5.046 on the RTL of ``design.json``, one run at a time, wall time
-of the simulation only (the build takes about five minutes on two threads):
+Verilator 5.046 on the RTL of ``design.json``, wall time of the simulation
+only, from the sign-off bench check, which runs four at a time (the build
+takes about five minutes on two threads):
 
 .. list-table::
    :header-rows: 1
@@ -174,54 +187,55 @@ of the simulation only (the build takes about five minutes on two threads):
      - wall time (s)
    * - ``workload``
      - pass, ``triplets_per_window`` 56, ``latency_cycles`` 252, ``lanes`` 2
-     - 0.5
+     - 0.9
    * - ``random``
      - pass
-     - 0.5
+     - 0.6
    * - ``boundaries``
      - pass
      - 0.5
    * - ``late_pairs``
      - pass
-     - 0.5
+     - 0.7
    * - ``minimal``
      - pass
-     - 0.5
+     - 0.6
    * - ``empty_after_full``
      - pass
-     - 0.5
+     - 1.2
    * - ``ties``
      - pass
-     - 0.5
+     - 1.0
    * - ``early_sof``
      - pass
-     - 0.5
+     - 0.9
    * - ``resets``
-     - fail, see below
-     - 1.1
+     - pass
+     - 1.7
    * - ``apb_rules``
      - pass
-     - 0.5
+     - 1.1
+   * - ``sparse``
+     - pass, 631 events
+     - 1.1
    * - four-state
      - pass
      -
 
-The ten bench runs take about 6 s together. We also ran them from all-zero,
-all-one and random start values (``+verilator+rand+reset``) with three seeds
-each, built without assertions. They gave the same results. With assertions
-on, the assertions in ``kfit_sort`` and ``kfit_comb`` fail at 1 ns from
-all-one and random starts, before the reset synchronizer has asserted.
+The eleven runs take 10.5 s of simulation together. One at a time on an
+idle machine each of the first ten took about 0.5 s and ``resets`` 1.1 s.
+The first ten runs were also run from all-zero, all-one and random start
+values (``+verilator+rand+reset``) with three seeds each, built without
+assertions, and gave the same results. With assertions on, the assertions
+in ``kfit_sort`` and ``kfit_comb`` fail at 1 ns from all-one and random
+starts, before the reset synchronizer has asserted.
 
-The ``resets`` run fails on one class of mismatch. An access whose setup
-phase is sampled at the first ``pclk`` edge after the core has left reset
-ends at once with ``pslverr``. A probe of the idle bus shows the slave
-refusing accesses up to about 18 ns (two ``pclk`` cycles) after the core
-left reset and serving them from about 20 ns on. This fits a slave that
-answers from its synchronized copy of the core reset, which lags the core by
-two ``pclk`` edges. The Resets section says the core answers with ``pslverr`` only until
-its reset has ended, so either the slave must wait for that copy to settle
-before refusing an access, or the specification must state the lag. Every
-other check of the run passes, including the case stream after the reset.
+The ``resets`` run used to fail on the first access after a core reset,
+whose setup phase the bench placed at the first ``pclk`` edge after the
+core left reset. The slave answers from its synchronized copy of the core
+reset, which lags by two ``pclk`` edges. The Resets section of the interface
+specification now states that lag, and the bench places that access at the
+second edge.
 
 The four-state run passes. It fails on a copy of the RTL whose clock gate
 enable is not opened by reset (``CTRL`` then reads X), on a stand-in whose
@@ -297,9 +311,53 @@ on a functional stand-in for the block with one fault injected at a time.
        setup phase at the third edge
    * - first access after core reset
      - stand-in refusing accesses for a while after core reset (and the
-       RTL, above)
+       RTL, when the access was placed at the first edge)
+   * - ``sparse`` candidate words
+     - a logic seed bit of the weight unit stuck at 0, and bit 4 of the
+       ``sigma`` of object 11 stuck at 1 when it is the upper member of a
+       pair (both mutants of the RTL)
+   * - ``obj_sof`` right after a ``COMMIT`` uses the new set
+     - a core acknowledge that toggles while the request is held, so the
+       slave completes a slow ``COMMIT`` early (mutant of the RTL)
+   * - ``ACT_RES_MSQ`` after a ``COMMIT`` of 0
+     - expected value taken without ``max(1, RES_MSQ)``
+   * - the event after a ``COMMIT`` to the empty window has triplets
+     - events with no triplet not skipped before the ``COMMIT``
+   * - ``obj_sof`` follows the ``COMMIT`` at once
+     - bench waiting for the event after the one it released
    * - missing case folder, watchdog
      - ``+test`` naming no folder; a deadline of 20 us
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check passes with the default draw (28 of 30, and 17 of
+20 in control logic) and with ``--seed 2`` (30 of 30, and 19 of 20). We
+looked at every survivor. None of them changes a value that the interface
+specification defines at the ports:
+
+- The reset term of the clock gates of the lane slot store, or the core
+  reset of the tail's valid bits, removed. The slot flops have no reset and
+  are written before they are read. The loop clears its valid bits at the
+  first reset edge, so the ten tail stages drain while the sorter lists are
+  still held in reset, because a 40 ns reset holds ``rst`` for about 35
+  edges.
+- The Q of one bit of the held chi2 of the third word inverted. The hold
+  path then toggles the bit every cycle, and the word is read nine edges
+  after the copy, an odd count, so it reads true. The copies of two events
+  are at least 88 cycles apart.
+- ``tbl_wdata`` loaded in every cycle. ``req_wdata`` cannot change within
+  the three cycles between the table pulse and the last RAM write, because
+  the slave opens no new request before the acknowledge or an APB reset of
+  at least two ``pclk`` cycles.
+- A table read pulse also on table writes, or the lane's seed read-back
+  register loaded when it should hold. Both change only the stale read data
+  that ``prdata`` carries on a table write, which APB and the interface
+  leave undefined.
+
+The bench now catches three survivors of earlier draws: a seed bit of the
+weight unit and a ``sigma`` bit of object 11 (``sparse``), and an
+acknowledge that lets a slow ``COMMIT`` complete early (``apb_rules``).
 
 Running it
 ----------

@@ -65,6 +65,96 @@ def all_pairs_in_window(words, config, tables):
     return all(window for _, window in pairs.values())
 
 
+# SPARSE EVENTS
+# Three fitted objects give three triplets, so every fit of the event reaches the output.
+SEED_BITS = 17
+WEIGHT_TRIES = 8000
+
+
+def sparse_event(rng, chosen=None):
+    count = rng.choice([12, 12, rng.randint(3, 11)])
+    fitted = rng.sample(range(count), 3)
+    words = []
+    for n in range(count):
+        if n in fitted and chosen:
+            word = chosen[sorted(fitted).index(n)]
+        elif n in fitted:
+            word = random_object(rng, (8, 1200), tuple(range(1, 16)))
+        elif rng.random() < 0.5:
+            word = random_object(rng, (0, 4095), (0,), (0, 1, 2))
+        else:
+            word = obj(rng.randint(0, 4095), rng.randint(-256, 255), rng.randrange(512), km.TYPE_NONE, rng.randrange(16))
+        words.append(word | (rng.getrandbits(28) << 36))
+    return words
+
+
+# WEIGHT SEED FLIPS
+# The combination generator holds the weight seed table twice, one copy for each carry out of
+# bits 9:0 of P1 + P2. A flip names the address, the carry and the bit it inverts.
+def flipped_weights(sigma1, e1, sigma2, e2, flip):
+    a1 = sigma1 * e2
+    a2 = sigma2 * e1
+    if a1 == 0 and a2 == 0:
+        return (32768, 32768, 16384), None
+    sh = km.clz(max(a1, a2), 28)
+    big1 = ((a1 << sh) % (1 << 28)) >> 10
+    big2 = ((a2 << sh) % (1 << 28)) >> 10
+    p1 = (big1 * big1) >> 18
+    p2 = (big2 * big2) >> 18
+    carry = ((p1 & 0x3FF) + (p2 & 0x3FF)) >> 10
+    s = p1 + p2
+    ls = km.clz(s, 19)
+    sn = s << ls
+    address = (sn >> 12) & 63
+    g0 = km.seed_value(address)
+    if flip is not None and flip[:2] == (address, carry):
+        g0 ^= 1 << flip[2]
+    y = (sn * g0) >> 18
+    t = max(0, (1 << 18) - y)
+    g1 = km.sat((g0 * t) >> 17, 18)
+    w1 = min(65536, (p1 * g1) >> (19 - ls))
+    w2 = 65536 - w1
+    return (w1, w2, (w1 * w2) >> 16), (address, carry)
+
+
+def flipped_event(words, config, tables, flip=None):
+    """Four candidate words of an event and the operands of its weights, one entry a triplet."""
+    km_value, invm = km.resonance_reciprocal(config["res_msq"])
+    objects = km.event_objects(words, config["qmin"], tables)
+    pairs = km.event_pairs(objects, config["win_lo"], config["win_hi"], tables)
+    results = []
+    operands = []
+    for p, i, j, k in km.event_triplets(objects, pairs, config["cap"]):
+        o1, o2 = objects[i], objects[j]
+        m12 = pairs[(i, j)][0]
+        m13 = pairs[(min(i, k), max(i, k))][0]
+        m23 = pairs[(min(j, k), max(j, k))][0]
+        r0 = km.ratio_r0(m12, km_value, invm)
+        operands.append((o1["sigma"], o1["et"], o2["sigma"], o2["et"]))
+        (w1, w2, w12), _ = flipped_weights(*operands[-1], flip)
+        _, s1, s2 = km.fit_triplet(r0, w1, w2, w12, tables["seed"])
+        chi2, mp, mt = km.fit_tail(s1, s2, o1["b"], o2["b"], m12, m13, m23)
+        results.append(km.candidate_word(km.triplet_code(p, k), chi2, mp, mt))
+    return km.best_four(results), operands
+
+
+def seed_flips_seen(words, config, tables, wanted):
+    words_plain, operands = flipped_event(words, config, tables)
+    flips = set()
+    for operand in operands:
+        weights, entry = flipped_weights(*operand, None)
+        if entry is None:
+            continue
+        for bit in range(SEED_BITS):
+            flip = entry + (bit,)
+            if flip in wanted and flipped_weights(*operand, flip)[0] != weights:
+                flips.add(flip)
+    seen = {flip for flip in flips if flipped_event(words, config, tables, flip)[0] != words_plain}
+    if seen:
+        assert words_plain == km.fit_event(words, config, tables)[0]
+    return seen
+
+
 # CASES
 def case_workload(rng, tables):
     config = kstream.default_config(LANES)
@@ -223,6 +313,48 @@ def case_early_sof(rng, tables):
     return config, stream
 
 
+def case_sparse(rng, tables):
+    # A cosh entry of 0 lets D clip at 0, and seeds of 0x3FFFF and 0 clip t in the Newton step.
+    tables["cosh"][100] = 0x00010000
+    tables["seed"][0] = 0x3FFFF
+    tables["seed"][32] = 0
+    config = kstream.default_config(LANES)
+    config.update(qmin=1, win_lo=WIDE_LO, win_hi=WIDE_HI)
+    stream = Stream()
+    sof = LEAD_IN
+
+    # TABLE LIMITS
+    for n in range(36):
+        et = rng.randint(40, 400)
+        eta = rng.randint(-56, 54)
+        phi = rng.randrange(512)
+        if n % 3 == 0:
+            # Eta 200 or 201 apart, on the cosh entries of 0 and 1
+            pair = [obj(et, eta, phi), obj(rng.randint(40, 400), eta + 200 + n % 2, phi + rng.choice([0, 3, 128, 256]))]
+        elif n % 3 == 1:
+            # Close in angle, so the pair mass is far below the resonance and the scales saturate
+            pair = [obj(et, eta, phi), obj(rng.randint(40, 400), eta + rng.randint(0, 5), phi + rng.randint(1, 4))]
+        else:
+            pair = [random_object(rng, (8, 1200)) for _ in range(2)]
+        chosen = pair + [random_object(rng, (8, 1200))]
+        rng.shuffle(chosen)
+        stream.event(sof, sparse_event(rng, chosen))
+        sof += km.MIN_EVENT_GAP
+
+    # WEIGHT SEEDS
+    missing = {(address, carry, bit) for address in range(64) for carry in (0, 1) for bit in range(SEED_BITS)}
+    for _ in range(WEIGHT_TRIES):
+        if not missing:
+            break
+        words = sparse_event(rng)
+        seen = seed_flips_seen(words, config, tables, missing)
+        if seen:
+            missing -= seen
+            stream.event(sof, words)
+            sof += km.MIN_EVENT_GAP
+    return config, stream
+
+
 CASES = {
     "workload": (case_workload, 101),
     "random": (case_random, 202),
@@ -232,6 +364,7 @@ CASES = {
     "empty_after_full": (case_empty_after_full, 606),
     "ties": (case_ties, 707),
     "early_sof": (case_early_sof, 808),
+    "sparse": (case_sparse, 909),
 }
 
 

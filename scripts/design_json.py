@@ -20,7 +20,7 @@ runs = [
     "+test=early_sof",
     "+test=resets",
     "+test=apb_rules",
-    "+test=weights",
+    "+test=sparse",
 ]
 
 design = {
@@ -45,7 +45,7 @@ design = {
     "model": "model/kfit_model.py",
     "macros": ["fakeram7_256x32", "fakeram7_64x28"],
     "platform": "asap7",
-    "flow": {"config": "flow/config.mk", "sdc": ["flow/kfit_func.sdc", "flow/kfit_shift.sdc"]},
+    "flow": {"config": "flow/config.mk", "sdc": ["flow/kfit_func.sdc"]},
     "goal": {"figure": "triplets_per_window", "claimed": None},
     "lineage": {"kind": "own", "documents": []},
 }

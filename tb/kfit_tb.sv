@@ -605,6 +605,7 @@ module kfit_tb;
   bit  apb_reset_seen;
   real apb_setup_time;                        // rising pclk edge that samples the setup phase
   real apb_done_time;                         // rising pclk edge that completes the access
+  event apb_completed;
 
   always @(negedge presetn)
     apb_reset_seen = 1'b1;
@@ -654,6 +655,7 @@ module kfit_tb;
         @(posedge pclk);
         apb_done_time = $realtime;
         completed = 1'b1;
+        -> apb_completed;
         break;
       end
       if (waited == APB_TIMEOUT) begin
@@ -727,7 +729,7 @@ module kfit_tb;
       REG_WIN_LO: shadow_lo = data[23:0];
       REG_WIN_HI: shadow_hi = data[23:0];
       REG_COMMIT: begin
-        shadow_act_res = shadow_res;
+        shadow_act_res = (shadow_res == '0) ? 24'd1 : shadow_res;
         shadow_act_lo = shadow_lo;
         shadow_act_hi = shadow_hi;
       end
@@ -1318,6 +1320,46 @@ module kfit_tb;
     wait (accepted_total >= target);
   endtask
 
+  // Commits a set with the case held before its next obj_sof, and lets the obj_sof go at the
+  // pclk edge that completes the access.
+  task automatic commit_before_sof(input logic [23:0] res, input logic [23:0] lo, input logic [23:0] hi,
+                                   input bit empty);
+    real released;
+    real accepted_at;
+    int empty_before;
+    int accepted_before;
+    // Before a COMMIT to the empty window, events with no triplet are let through, because
+    // they could not tell the two sets apart.
+    hold = 1'b1;
+    forever begin
+      wait (feeder_holding);
+      if (!empty || expected[feed_line + LATENCY - 3][64:0] != EMPTY_WORD)
+        break;
+      sof_credit = 1;
+      wait (sof_credit == 0);
+    end
+    reg_write(REG_RES_MSQ, {8'd0, res});
+    reg_write(REG_WIN_LO, {8'd0, lo});
+    reg_write(REG_WIN_HI, {8'd0, hi});
+    empty_before = empty_events;
+    accepted_before = accepted_total;
+    fork
+      reg_write(REG_COMMIT, 32'h0);
+      begin
+        @(apb_completed);
+        set_empty = empty;
+        hold = 1'b0;
+        released = $realtime;
+        wait (accepted_total > accepted_before);
+        accepted_at = edge_time(last_accept_cycle);
+      end
+    join
+    if (accepted_at - released > 4.0 * clk_half)
+      error($sformatf("bench: the obj_sof came %0.1f ns after the COMMIT completed", accepted_at - released));
+    if (empty && empty_events == empty_before)
+      error("bench: the event after a COMMIT to the empty window has no triplet");
+  endtask
+
   task automatic test_apb_rules();
     logic [31:0] data;
     logic [31:0] table_value;
@@ -1431,6 +1473,17 @@ module kfit_tb;
     wait_events(2);
     checked($sformatf("an event meeting a COMMIT uses the old set or the new one, whole (%0d such events, %0d old, %0d new)",
                       race_events, race_old, race_new));
+
+    // COMMIT COMPLETING JUST BEFORE AN OBJ_SOF
+    // A resonance of 0 commits as 1 and takes the longest reciprocal, so a pready raised
+    // before the active set has changed would leave the next event on the old set.
+    for (int i = 0; i < 4; i++) begin
+      commit_before_sof(24'd0, 24'hFF_FFF0, 24'h00_0010, 1'b1);
+      check_registers("after a COMMIT of resonance 0");
+      commit_before_sof(config_res, config_lo, config_hi, 1'b0);
+    end
+    check_registers("after the COMMITs before an obj_sof");
+    checked("an obj_sof in the clk cycle after a COMMIT completes uses the new set, also after the slowest COMMIT; ACT_RES_MSQ reads 1 after a COMMIT of 0");
 
     // RUN CLEARED WITH AN EVENT IN FLIGHT
     hold = 1'b1;
