@@ -18,7 +18,7 @@ vectors:
 
 # FUNCTION
 bench-check:
-	signoff run signoff/kfit.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/kfit.function
+	signoff run signoff/kfit.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/kfit.function
 
 four-state:
 	bash scripts/four_state.sh
