@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: all ci model-test vectors bench-check early floorplan-check four-state signoff views clean
+.PHONY: all ci model-test vectors bench-check early floorplan-check four-state signoff picture clean
 
 all: final
 
@@ -38,3 +38,8 @@ signoff: final four-state
 
 clean:
 	rm -rf build/flow build/signoff
+
+# PICTURE OF THE PLACED DESIGN
+picture: place
+	KFIT_ODB=$(FLOW_RESULTS)/3_place.odb KFIT_BOXES=$(FLOW_OUT)/boxes.txt openroad -exit -no_splash scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_png.py -rd boxes=$(FLOW_OUT)/boxes.txt -rd png=runs/placed.png
