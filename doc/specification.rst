@@ -219,5 +219,18 @@ The kit update raises wire capacitance by 12% on M1 to M3 and by 8% on M4
 to M7, and bans the SLVT flops, the xp33 drive strengths and the three-input
 AOI and OAI stacks. The outline, pins, macros and grid stay fixed through
 it. We therefore keep setup slack at the slow corner and whitespace in the
-frozen design, so that the ECO can resize and swap cells in place. The
-margin figures are in the physical design notes.
+frozen design, so that the ECO can resize and swap cells in place.
+
+- Setup: the frozen design is to close with at least 30 ps of setup slack at
+  SS. A stage of about 1 ns carries roughly a third of its delay in wire
+  load on M2 to M5, and 10% more wire capacitance adds about 3% of the
+  stage, 30 ps. The SLVT cells that the update keeps (all but flops and
+  latches) are free for the ECO's repair.
+- Area: the outline is sized for 56% utilization, so 44% of the core is
+  whitespace for resized and added cells. The update bans SLVT flops, and
+  the flops are LVT from synthesis on, so no flop is swapped.
+- Hold: the frozen design closes hold at FF with a margin of 15 ps, which
+  more wire capacitance only helps.
+
+These are targets. Run r03 (clock tree with repair) reads -36 ps of setup
+slack, so the 30 ps margin is not yet held.
