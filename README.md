@@ -11,28 +11,36 @@ on ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, with seven SRAMs.
 
 ![placed layout](runs/placed.png)
 
-The design is **not signed off**. The flow has been run through detailed
-placement. Clock tree, routing, GDS and the whole sign-off run are the next
-work, and every open item is listed under "Open items" below.
+The design is **not signed off**. The flow has been run through the clock
+tree. Routing, GDS and the whole sign-off run are the next work, and every
+open item is listed under "Open items" below.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 880 MHz, WNS no worse than -0.057 ns placed | see runs table | `runs/README.md` |
-| APB clock `pclk` | 100 MHz | see runs table | `runs/README.md` |
+| `clk` setup at SS, 0.63 V, 100 C, 5% OCV | 880 MHz; placed WNS no worse than -0.057 ns | placed -0.007 ns (TNS -0.170 ns); after the clock tree -0.036 ns (TNS -2.74 ns) | r02, r03 (flow timer, placement parasitics) |
+| `clk` hold at FF | 0 | +0.014 ns after the clock tree | r03 |
+| scan shift mode, both clocks 10 ns | met | setup +3.28 ns, hold +0.015 ns after the clock tree | r03 |
 | triplets per 88-cycle window (`LANES` = 2) | 56 | 56 | bench `test=workload` |
 | fixed latency | at most 264 cycles | 252 cycles | bench `test=workload` |
 | fit lanes | 1 to 3 | 2 | bench `test=workload` (INFO register) |
-| utilization after scan and global placement | 56% | 55.5% | flow `gplace`, `scripts/utilization.tcl` |
-| outline | 1.4:1 | 248.886 x 179.01 um die, 244.566 x 174.69 um core | `flow/config.mk` |
+| utilization after scan and global placement | 56% | 55.5% | r02, `scripts/utilization.tcl` |
+| outline | 1.4:1 | die 248.886 x 179.01 um, core 244.566 x 174.69 um | `flow/config.mk` |
+| cells | planned 50,000 (specification's limit 100,000, at most 150,000 synthesized) | 148,006 | r01 |
 | SLVT share | at most 35% of cells | not measured yet | |
 | static IR drop | at most 2% per rail | not measured yet | |
-| bench, model and mutants | every run passes, 26 of 30 and 14 of 20 mutants | pass; 26 of 30, 16 of 20 | `signoff run --only bench,mutants` |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; 100% lines, 99.0% branches; 28 of 30 and 17 of 20 | `signoff run --only bench,coverage,mutants` |
+
+The run names refer to `runs/README.md`. Routed and sign-off figures do not
+exist yet.
 
 ## Open items
 
-- Clock tree, routing, GDS and a whole `signoff run` have not been run on
+- Setup misses by 36 ps after the clock tree, on the first stage of the
+  pipelined multipliers in the lane tails (r03). The fix is in the RTL: the
+  first stage should end in carry-save form.
+- Routing, GDS and a whole `signoff run` have not been run on
   this design yet. Until then the layout, timing, power, IR-drop, DRC and LVS
   checks of `signoff` stand as not run.
 - At one lane the triplet cap is 27, not the 29 of the requirements: one
