@@ -28,8 +28,8 @@ open item is listed under "Open items" below.
 | utilization after scan and global placement | 56% | 55.5% | r02, `scripts/utilization.tcl` |
 | outline | 1.4:1 | die 248.886 x 179.01 um, core 244.566 x 174.69 um | `flow/config.mk` |
 | cells | planned 50,000 (specification's limit 100,000, at most 150,000 synthesized) | 148,006 | r01 |
-| SLVT share | at most 35% of cells | not measured yet | |
-| static IR drop | at most 2% per rail | not measured yet | |
+| SLVT share | at most 35% of cells | 11.5% (20,086 of 175,332) after the clock tree | r03, `scripts/slvt_share.tcl` |
+| static IR drop | at most 2% per rail | estimate 2.50% VDD, 2.26% VSS at default activity, over the limit | r04, `scripts/ir_drop.tcl` |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; 100% lines, 99.0% branches; 28 of 30 and 17 of 20 | `signoff run --only bench,coverage,mutants` |
 
 The run names refer to `runs/README.md`. Routed and sign-off figures do not
@@ -40,6 +40,8 @@ exist yet.
 - Setup misses by 36 ps after the clock tree, on the first stage of the
   pipelined multipliers in the lane tails (r03). The fix is in the RTL: the
   first stage should end in carry-save form.
+- The first static drop estimate (r04, default activity, not the workload)
+  is 2.50% on VDD and 2.26% on VSS, over the 2% limit.
 - Routing, GDS and a whole `signoff run` have not been run on
   this design yet. Until then the layout, timing, power, IR-drop, DRC and LVS
   checks of `signoff` stand as not run.
