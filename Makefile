@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
+.DEFAULT_GOAL := all
 
 include flow/flow.mk
 
