@@ -6,7 +6,8 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: all ci model-test vectors bench-check early floorplan-check four-state signoff picture clean
+.PHONY: all ci model-test vectors bench-check early floorplan-check four-state signoff signoff-run \
+  clock-tree slvt-share final-floorplan picture clean
 
 all: final
 
@@ -34,8 +35,26 @@ floorplan-check: flow-check
 ci: model-test bench-check four-state flow-check early
 
 # SIGN-OFF
-signoff: final four-state
+# Every check runs, whatever the verdict of the others (make -k).
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+OWN_CHECKS = four-state scan-shift clock-tree slvt-share final-floorplan
+
+signoff: final
+	$(MAKE) -k signoff-run $(OWN_CHECKS)
+
+signoff-run:
 	signoff run signoff/kfit.toml -j $(SIGNOFF_CORES)
+
+clock-tree:
+	KFIT_ODB=$(FINAL_ODB) KFIT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  openroad -exit -no_splash scripts/clock_tree.tcl
+
+slvt-share:
+	KFIT_ODB=$(FINAL_ODB) openroad -exit -no_splash scripts/slvt_share.tcl
+
+final-floorplan:
+	KFIT_ODB=$(FINAL_ODB) openroad -exit -no_splash scripts/utilization.tcl
+	python3 scripts/check_floorplan.py --final $(FINAL_ODB) $(FLOW_OUT)/scan_chains.txt
 
 clean:
 	rm -rf build/flow build/signoff

@@ -41,10 +41,35 @@ We sized the core from the first synthesis of the full RTL:
      - 42,370
 
 The core is 244.566 x 174.69 um (4,529 sites by 647 rows, 42,723 um2), which
-gives 55.5% with the measured cell area. The die adds a margin of 2.16 um
-(8 rows) on each side for the pins, so it is 248.886 x 179.01 um. The
-settings are ``KFIT_CORE_WIDTH`` and ``KFIT_CORE_HEIGHT`` in
-``flow/config.mk``, and the outline is fixed once the RTL is frozen.
+gave 55.5% with that cell area. The die adds margins for the pins of 3.024 um
+(56 sites) east and west and 2.16 um (8 rows) north and south, so that the
+die is 1.4:1 as well: 250.614 x 179.01 um, 44,862 um2. The settings are
+``KFIT_CORE_WIDTH``, ``KFIT_CORE_HEIGHT``, ``KFIT_MARGIN_X`` and
+``KFIT_MARGIN_Y`` in ``flow/config.mk``.
+
+Outline for RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed at RTL freeze from the measured area, so that it holds
+through closure and the kit-update ECO. Run r05 measured the placed cells
+(after scan and global placement, taps in) at 21,690 um2, and the tables are
+1,931 um2, 23,621 um2 in all. The derivation is:
+
+- core area at 56%: 23,621 / 0.56 = 42,181 um2
+- core height at 1.4:1: (42,181 / 1.4) ^ 0.5 = 173.58 um, rounded up to
+  643 rows of 0.27 um, 173.61 um
+- core width: 1.4 x 173.61 = 243.05 um, 4,501 sites of 0.054 um, 243.054 um
+- core 243.054 x 173.61 um, 42,197 um2, which gives 55.98%
+- margins of 3.024 um (56 sites) east and west and 2.16 um (8 rows) north and
+  south, which keep the die at 1.4:1 and leave room for the pins and the
+  power ring's vias
+- die 249.102 x 177.93 um, 44,323 um2
+
+Run r05 still uses the core of the first synthesis (244.566 x 174.69 um,
+55.29%), which lies inside the plan's band of 54% to 58%. The derived
+outline replaces it once the RTL is frozen. The multiplier change that the
+timing of r05 calls for moves the cell area again, so the derivation is
+repeated on the frozen RTL before the outline enters the limits.
 
 Floorplan
 ---------
@@ -76,8 +101,9 @@ behind a 5 um channel on its west side. Their pins are all on the west edge
 on M4, with read data at one end and address, enables and clock at the
 other. We place them in MX, so the pins face their channel and the address,
 enables and clock sit at the south end, next to the logic under the tables.
-The jet, electron and muon tables start at the west core edge, and the cosh
-and cos tables at the west edge of the middle band.
+The jet, electron and muon tables follow each other from the west core
+edge, and the cosh and cos tables from the west edge of the middle band,
+each behind its channel.
 
 Each 64x28 seed table (14.63 x 6 um) is placed at the middle of its lane's
 region, in R0 with its pins facing west towards the generator, because the
@@ -242,16 +268,22 @@ a chain.
   scan flop is a new instance that takes over D, CLK and QN and then the
   name. Any other sequential cell stops the flow.
 - After global placement, the flops of each clock (as the timer sees them,
-  through the clock gates) are ordered along a serpentine of 2.7 um bands
-  and cut into 7 chains on ``clk`` and 1 on ``pclk``. No chain mixes clocks,
-  so no lockup latch is needed.
+  through the clock gates) are ordered and cut into 7 chains on ``clk`` and
+  1 on ``pclk``. No chain mixes clocks, so no lockup latch is needed. The
+  flops behind one clock gate follow each other, the groups taken in the
+  order of their centres along a serpentine of 2.7 um bands and each group
+  along the same serpentine. A scan hop between two branches of the tree
+  needs hold buffers almost always, so we keep such hops few (44 of 20,731
+  with this order, against 8,120 with a plain serpentine).
 - SE goes to ``scan_en``, the head's SI to ``scan_in[n]``, and the tail's QN
   to the input of placeholder buffer ``n`` in ``u_scan_tail``, whose tie cell
   is then removed. A chain never ends on a synchronizer's first stage: such
   a flop is moved away from the tail.
 - SDFH has only QN, so every stage inverts. The order of each chain, from
   ``scan_in`` to ``scan_out``, is written to ``scan_chains.txt`` in the
-  build folder for the scan shift simulation.
+  build folder for the scan shift simulation: a line ``chain N CLOCK COUNT
+  scan_in[N] scan_out[N]`` and then one flop a line, named as in the
+  database (brackets escaped, as in the netlist).
 
 On the full RTL the chains hold 2,950 or 2,951 flops on ``clk`` and 88 on
 ``pclk``.
@@ -268,6 +300,15 @@ their own, clocked well ahead of the flops. Afterwards
 (``flow/post_cts.tcl``) each table gets a leaf buffer of its own, driven
 from the same tree net as the leaf buffer of the nearest ungated flop and
 placed in the table's pin channel.
+
+We hold the built trees to two limits at SS, which ``scripts/clock_tree.tcl``
+checks on the final database with its extracted parasitics. The insertion
+delay of every register must stay under 400 ps, and the skew between any
+launching and capturing register must stay under 114 ps, a tenth of the
+``clk`` period, without the uncertainty that the timer adds. The same
+limits apply to ``pclk``. The script fails on a missed limit and on a
+report that it cannot read. On the floorplan database, whose clocks are
+not built yet, it reads 18.7 ns of insertion and fails.
 
 Timing repair runs after the tree at the slow and fast corners
 (``CORNERS = slow fast``), setup with a margin of 10 ps and hold with
@@ -305,17 +346,17 @@ Power grid
    * - M7
      - vertical
      - 0.544
-     - 10.8
+     - 5.4
      - joins M6 to the mesh
    * - M8
      - horizontal
      - 1.6
-     - 21.6
+     - 10.8
      - mesh
    * - M9
      - vertical
      - 1.6
-     - 21.6
+     - 10.8
      - mesh and block pins
 
 - The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from
@@ -332,7 +373,18 @@ Power grid
   only the grid.
 
 For the static drop the tables count 2.0 mW per 256x32 and 0.8 mW per 64x28,
-11.6 mW in all. The limit is 2% of the supply.
+11.6 mW in all, and the limit is 2% of the supply (14 mV at 0.7 V).
+``scripts/ir_drop.tcl`` estimates it at TT on a placed database, fed over
+the M9 pins, with the logic toggling at 10% of the core clock. On the
+database after the clock tree that gives 84 mW (37% of it in the clock
+tree, 28% in the flops), four times the plan's figure, since the logic came
+out twice as large and the tree is counted in full. With M8 and M9 at a
+pitch of 21.6 um and M7 at 10.8 um the worst drop was 17.5 mV (2.5%), at
+the seed tables, and 12 mV over the lanes' logic. Halving all three
+pitches brought it to 10.4 mV on VDD (1.5%) and 10.7 mV on VSS. Extra M6
+straps over the seed tables alone changed nothing (17.3 mV). M8 and M9
+carry no signals, and the denser M7 takes about a quarter of its tracks,
+where signals use 0.3%.
 
 Flow and checks
 ---------------
@@ -356,6 +408,7 @@ Flow and checks
      - ``build/flow/base/placed.odb``, ``scan_chains.txt``
    * - ``place``
      - repair_design, detailed placement, setup repair
+       (``flow/post_place.tcl``)
      - ``3_place.odb``
    * - ``cts``
      - clock tree, table clocks, repair
@@ -394,3 +447,98 @@ results at hand, without its upstream stages.
 ``tests/cases``: ``placed_unmatched_port`` bounds a port that does not
 exist, and ``floorplan_turned_table`` turns the cos table to R0 and removes
 the jet table's channel.
+
+Runs
+----
+
+Each run used the full RTL of ``design.json`` as synthesized at 15:14 on
+the day of the first layout (147,515 cells, 21,228 um2 with the tables,
+20,739 flops), at 8 threads. Setup is at SS (0.63 V, 100 C) and hold at FF,
+with the functional constraints, 5% derates and the stated uncertainties,
+on parasitics estimated from placement (``scripts/report_timing.tcl``).
+Run A had the plain serpentine chains and the first grid (M8 and M9 at
+21.6 um), run B the chains ordered by clock gate and the denser grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, stage
+     - WNS setup (ps)
+     - TNS setup (ns)
+     - WNS hold (ps)
+     - note
+   * - A, global placement
+     - -145.7
+     - -17.97
+     -
+     - ideal clocks, no repair since the floorplan; utilization 55.5%
+   * - A, placement
+     - -6.9
+     - -0.17
+     - -283.7
+     - after setup repair; hold waits for the tree
+   * - A, clock tree
+     - -35.8
+     - -2.74
+     - +14.2
+     - 16,799 hold buffers; shift mode +3,281 setup, +14.7 hold
+   * - A, global route
+     -
+     -
+     -
+     - no overflow; 17.9% of the M2 to M7 resources, 900 mm of wire
+   * - B, placement
+     - -8.5
+     - -0.21
+     - -283.5
+     - utilization 55.5%; ``make flow-check`` and the early sign-off pass
+   * - B, clock tree
+     - -26.2
+     - -1.87
+     - +14.4
+     - 12,340 hold buffers, 176,573 instances; shift mode +3,280 setup,
+       +14.4 hold; SLVT 11.9%
+   * - B, global route
+     -
+     -
+     -
+     - no overflow; 18.1% of the M2 to M7 resources, 894 mm of wire; the
+       denser grid took 12% of M7
+
+Notes on the runs:
+
+- Before setup repair at placement, the worst path ran from the cos table's
+  read data through a 12-stage carry chain into ``u_pair.d_value`` (-146
+  ps). After repair the worst paths are the first stage of ``kfit_mul``
+  (``part_lo`` and ``part_hi``) in the generator's reciprocal and weight and
+  in the lanes' loop and tail multipliers, each a few ps short (run B:
+  ``u_lane[1].u_fit.u_loop.om_q[4]`` to
+  ``u_lane[1].u_fit.u_loop.u_mul_u.part_hi[26]``, -8.5 ps). After the tree
+  the worst is ``u_lane[0].u_fit.u_tail.s1_q[9]`` to
+  ``u_lane[0].u_fit.u_tail.u_mul_a13.part_hi[30]`` (-26.2 ps).
+- The first hold repair after the tree stopped with RSZ-0064 and left the
+  ``pclk`` scan paths 230 to 239 ps short: 300 ps of hold uncertainty
+  against about 60 ps of clock latency. A second round closed them, so the
+  hook repeats hold repair while hold is missed.
+- In run A, 14,487 of the 16,799 hold buffers drove a scan input directly.
+  Of the 8,120 scan hops that crossed from one clock gate's flops to
+  another's, 98% needed hold buffers, against 52% of the hops within one
+  group. Ordering the chains by clock gate (run B) left 44 such hops and
+  cut the hold buffers to 12,340, of which 10,484 still drive a scan input.
+- The clock tree's mean insertion (run A) is 401 ps at SS and 255 ps at FF
+  for ``clk``, 92 and 55 ps for ``pclk``. Setup skew on ``clk``, clock gates
+  included, is 244 ps.
+- ``make flow-check`` passed on the placed database of run B: both modes
+  read without an unmatched name or exception, no unconstrained endpoint in
+  functional mode, 12,891 endpoints in shift behind clock gates held open by
+  ``scan_en`` (left to sign-off), macros legal, supplies connected. Its
+  first run failed on 29,248 supply pins of buffers from timing-driven
+  placement, which no supply net had joined; the stitch hook now runs
+  ``global_connect``. ``make flow-check-faults`` showed both checks failing
+  on their cases.
+- With parasitics from global routing, run B read -75 ps of setup WNS
+  (1,663 endpoints, worst in ``u_sort``). Repair after global routing had
+  brought it to -48 ps when we stopped the run for want of time.
+- Not run to the end: repair after global routing, detailed routing, the
+  final report and a whole sign-off run. The drop figures above are the flow's own estimate, on the
+  tree database of run A with the grid built again.

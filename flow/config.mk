@@ -47,11 +47,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1136
 # (0.27 um). The bands run west to east along the data flow.
 KFIT_CORE_WIDTH ?= 244.566
 KFIT_CORE_HEIGHT ?= 174.69
-KFIT_CORE_MARGIN ?= 2.16
+# Margins of 56 sites and 8 rows keep the die at 1.4:1 as well.
+KFIT_MARGIN_X ?= 3.024
+KFIT_MARGIN_Y ?= 2.16
 export KFIT_WEST_BAND ?= 58.7
 export KFIT_MIDDLE_BAND ?= 51.4
-export DIE_AREA = 0 0 $(shell echo "$(KFIT_CORE_WIDTH) $(KFIT_CORE_HEIGHT) $(KFIT_CORE_MARGIN)" | awk '{printf "%.3f %.3f", $$1 + 2 * $$3, $$2 + 2 * $$3}')
-export CORE_AREA = $(KFIT_CORE_MARGIN) $(KFIT_CORE_MARGIN) $(shell echo "$(KFIT_CORE_WIDTH) $(KFIT_CORE_HEIGHT) $(KFIT_CORE_MARGIN)" | awk '{printf "%.3f %.3f", $$1 + $$3, $$2 + $$3}')
+export DIE_AREA = 0 0 $(shell echo "$(KFIT_CORE_WIDTH) $(KFIT_CORE_HEIGHT) $(KFIT_MARGIN_X) $(KFIT_MARGIN_Y)" | awk '{printf "%.3f %.3f", $$1 + 2 * $$3, $$2 + 2 * $$4}')
+export CORE_AREA = $(KFIT_MARGIN_X) $(KFIT_MARGIN_Y) $(shell echo "$(KFIT_CORE_WIDTH) $(KFIT_CORE_HEIGHT) $(KFIT_MARGIN_X) $(KFIT_MARGIN_Y)" | awk '{printf "%.3f %.3f", $$1 + $$3, $$2 + $$4}')
 
 export POST_FLOORPLAN_TCL = $(KFIT_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
@@ -79,3 +81,7 @@ export MAX_ROUTING_LAYER = M7
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(KFIT_FLOW)/set_rc.tcl
+
+# The tables' GDS cells stay empty: the kit ships no layout for fakeram, and
+# sign-off takes a macro without a GDS as a black box.
+export GDS_ALLOW_EMPTY = fakeram7_.*

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Print a list from design.json as absolute paths, for the flow and for signoff alike."""
 import json
 import os
 import sys

@@ -23,11 +23,20 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* 
   INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
   SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4_ASAP7*
 
-FLOW_MAKE = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_MAKE_WITH = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   KFIT_DESIGN_JSON=$(abspath $(FLOW_DESIGN_JSON)) WORK_HOME=$(FLOW_WORK) \
-  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(2) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_OVERRIDES)
+FLOW_MAKE = $(call FLOW_MAKE_WITH,$(FLOW_CPUS),$(FLOW_CORES))
+
+# Detailed routing is the longest stage and runs alone, so it gets more threads.
+FLOW_ROUTE_CORES ?= 14
+FLOW_ROUTE_CPUS ?= 1-14
+
+# Setup repair at global route works on the worst tenth of the endpoints, which
+# sets the WNS, and leaves the rest to the repair on the routed database.
+FLOW_GRT_OVERRIDES ?= TNS_END_PERCENT=10
 
 FLOW_STAGE = $(FLOW_DIR)/stage.sh
 
@@ -39,7 +48,7 @@ FLOW_SCRIPTS_PLACE = $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR
 FLOW_SCRIPTS_CTS = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/kfit_func.sdc $(FLOW_DIR)/set_rc.tcl
 
 # STAGES
-.PHONY: synth floorplan gplace place cts route final flow-check flow-check-faults
+.PHONY: synth floorplan gplace place cts grt route eco final flow-check flow-check-faults
 
 synth:
 	$(FLOW_STAGE) synth $(FLOW_RESULTS) $(FLOW_RESULTS)/1_synth.odb "DESIGN SYNTHESIS" \
@@ -72,15 +81,29 @@ cts: $(if $(FLOW_ONLY),,place)
 	  "$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SCRIPTS_CTS)" -- \
 	  $(FLOW_MAKE) do-cts
 
-route: $(if $(FLOW_ONLY),,cts)
-	$(FLOW_STAGE) route $(FLOW_RESULTS) $(FLOW_RESULTS)/5_route.odb "DESIGN ROUTING" \
-	  "$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc" -- \
-	  $(FLOW_MAKE) do-route
+grt: $(if $(FLOW_ONLY),,cts)
+	$(FLOW_STAGE) grt $(FLOW_RESULTS) $(FLOW_RESULTS)/5_1_grt.odb "DESIGN ROUTING" \
+	  "$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_DIR)/set_rc.tcl" -- \
+	  $(FLOW_MAKE) $(FLOW_GRT_OVERRIDES) do-5_1_grt
 
-final: $(if $(FLOW_ONLY),,route)
-	$(FLOW_STAGE) final $(FLOW_RESULTS) $(FLOW_RESULTS)/6_final.odb "DESIGN FINISHING" \
-	  "$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_DIR)/set_rc.tcl" -- \
-	  $(FLOW_MAKE) do-finish
+route: $(if $(FLOW_ONLY),,grt)
+	$(FLOW_STAGE) route $(FLOW_RESULTS) $(FLOW_RESULTS)/5_route.odb "DESIGN ROUTING" \
+	  "$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc" -- \
+	  $(call FLOW_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The repair on the routed database writes 6_1_fill.odb, where the flow's
+# finishing steps take over (the kit has no metal fill).
+eco: $(if $(FLOW_ONLY),,route)
+	$(FLOW_STAGE) eco $(FLOW_RESULTS) $(FLOW_RESULTS)/6_1_fill.odb "DESIGN ROUTING" \
+	  "$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/kfit_func.sdc" -- \
+	  $(call FLOW_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) \
+	  run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+final: $(if $(FLOW_ONLY),,eco)
+	$(FLOW_STAGE) final $(FLOW_RESULTS) $(FLOW_RESULTS)/6_final.gds "DESIGN FINISHING" \
+	  "$(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_DIR)/set_rc.tcl" -- \
+	  $(FLOW_MAKE) do-6_final.sdc do-6_report do-gds
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_OUT)/
 	KFIT_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash scripts/utilization.tcl \
 	  | tee $(FLOW_OUT)/utilization_final.txt

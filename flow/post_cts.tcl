@@ -50,7 +50,13 @@ set ::clock_tree_built 1
 source $::env(KFIT_SDC_FUNC)
 estimate_parasitics -placement
 repair_timing_helper -setup
-repair_timing_helper -hold
+# One hold repair ended with the pclk scan paths (300 ps uncertainty) still
+# 230 ps short (RSZ-0064), and a second round closed them, so repair runs
+# again while hold is missed.
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing_helper -hold
+  if {[sta::worst_slack_cmd min] >= 0} break
+}
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

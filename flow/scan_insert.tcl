@@ -120,6 +120,55 @@ proc kfit_serpentine {insts band} {
   return $ordered
 }
 
+# Clock gate (or clock port) that a flop's clock comes from.
+proc kfit_clock_group {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return none }
+    foreach port [$net getBTerms] { return [$port getName] }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return none }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} { return none }
+  }
+  return none
+}
+
+# Flops behind one clock gate follow each other in a chain, so that few
+# scan hops cross between branches of the tree whose clocks arrive apart:
+# those all needed hold buffers. The groups are taken in the serpentine
+# order of their centres, and each group along the serpentine.
+proc kfit_scan_order {insts band} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [kfit_clock_group $inst] $inst
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set row [expr {int($sum_y / [llength $members] / $dbu / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $group $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered {*}[kfit_serpentine [lindex $item 3] $band]
+  }
+  return $ordered
+}
+
 proc kfit_scan_stitch {chain_file} {
   set block [ord::get_db_block]
 
@@ -157,7 +206,7 @@ proc kfit_scan_stitch {chain_file} {
   set report [open $chain_file w]
   set chain 0
   foreach {clock count} $::kfit_scan_chains {
-    set ordered [kfit_serpentine [dict get $members $clock] $::kfit_scan_band]
+    set ordered [kfit_scan_order [dict get $members $clock] $::kfit_scan_band]
     set total [llength $ordered]
     if {$total < $count} {
       utl::error FLW 917 "$total flops on $clock cannot fill $count chains."

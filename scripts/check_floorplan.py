@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Holds a placed database and the flow's settings to the floorplan and scan plan.
 
-Usage: check_floorplan.py PLACED.odb [SCAN_CHAINS.txt]
+Usage: check_floorplan.py [--final] PLACED.odb [SCAN_CHAINS.txt]
+
+With --final the database is the routed one: utilization is only printed
+(the plan's measure is taken after global placement), and every signal wire
+must lie on the signal layers.
 """
 import os
 import re
@@ -121,17 +125,36 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   puts "chain $chain $length $tail [dict keys $roots]"
 }
+
+if {[info exists ::env(KFIT_FINAL)]} {
+  set layers {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        dict incr layers [[$decoder getLayer] getName]
+      }
+    }
+  }
+  puts "wires [dict size $layers] [join [dict keys $layers]]"
+}
 """
 
 
-def facts(odb):
+def facts(odb, final):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(REPORT)
         script = handle.name
+    env = dict(os.environ, KFIT_ODB=odb)
+    if final:
+        env["KFIT_FINAL"] = "1"
     try:
         result = subprocess.run(["openroad", "-exit", "-no_splash", "-no_init", script],
-                                env=dict(os.environ, KFIT_ODB=odb),
-                                capture_output=True, text=True, check=False)
+                                env=env, capture_output=True, text=True, check=False)
     finally:
         os.unlink(script)
     if result.returncode:
@@ -150,10 +173,13 @@ def settings():
 
 
 def main():
-    if len(sys.argv) < 2:
+    arguments = sys.argv[1:]
+    final = "--final" in arguments
+    arguments = [argument for argument in arguments if argument != "--final"]
+    if not arguments:
         sys.exit(__doc__)
-    odb = sys.argv[1]
-    chain_file = sys.argv[2] if len(sys.argv) > 2 else None
+    odb = arguments[0]
+    chain_file = arguments[1] if len(arguments) > 1 else None
     failures = []
 
     def check(condition, message):
@@ -161,19 +187,23 @@ def main():
             failures.append(message)
             print("FAIL", message)
 
-    lines = facts(odb)
+    lines = facts(odb, final)
     die = next(list(map(float, line[1:])) for line in lines if line[0] == "die")
     core = next(list(map(float, line[1:])) for line in lines if line[0] == "core")
     core_w = core[2] - core[0]
     core_h = core[3] - core[1]
 
     # OUTLINE AND UTILIZATION
+    die_w = die[2] - die[0]
+    die_h = die[3] - die[1]
     check(abs(core_w / core_h - ASPECT) < 0.01, f"core is {core_w:.2f} x {core_h:.2f}, not {ASPECT}:1")
+    check(abs(die_w / die_h - ASPECT) < 0.01, f"die is {die_w:.2f} x {die_h:.2f}, not {ASPECT}:1")
     cell_area, macro_area = next(map(float, line[1:3]) for line in lines if line[0] == "area")
     utilization = 100.0 * (cell_area + macro_area) / (core_w * core_h)
     print(f"utilization {utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
-    check(UTILIZATION_PCT[0] <= utilization <= UTILIZATION_PCT[1],
-          f"utilization {utilization:.2f}% outside {UTILIZATION_PCT}")
+    if not final:
+        check(UTILIZATION_PCT[0] <= utilization <= UTILIZATION_PCT[1],
+              f"utilization {utilization:.2f}% outside {UTILIZATION_PCT}")
 
     # MACROS AND KEEP-OUTS
     macros = [line for line in lines if line[0] == "macro"]
@@ -236,6 +266,13 @@ def main():
     # ROUTING LAYERS
     check(values.get("MIN_ROUTING_LAYER") == "M2", "MIN_ROUTING_LAYER is not M2")
     check(values.get("MAX_ROUTING_LAYER") == "M7", "MAX_ROUTING_LAYER is not M7")
+    if final:
+        wires = next((line for line in lines if line[0] == "wires"), None)
+        check(wires is not None and int(wires[1]) > 0, "no signal wire in the routed database")
+        if wires:
+            print(f"signal wire layers {' '.join(sorted(wires[2:]))}")
+            outside = [layer for layer in wires[2:] if layer not in ("M1",) + SIGNAL_LAYERS]
+            check(not outside, f"signal wires on {outside}")
 
     # SCAN CHAINS
     chains = [line for line in lines if line[0] == "chain"]
