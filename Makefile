@@ -2,12 +2,13 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
 
 .PHONY: all ci model-test vectors bench-check early floorplan-check four-state signoff signoff-run \
-  clock-tree slvt-share final-floorplan picture clean
+  clock-tree slvt-share final-floorplan scan-shift scan-shift-fault picture clean
 
 all: final
 
@@ -43,7 +44,24 @@ signoff: final
 	$(MAKE) -k signoff-run $(OWN_CHECKS)
 
 signoff-run:
-	signoff run signoff/kfit.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/kfit.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+# SCAN SHIFT
+SCAN_CPUS ?= 0-3
+SCAN_ODB ?= $(FINAL_ODB)
+SCAN_FAULT = build/scan_shift/broken_chain
+SCAN_SHIFT = KFIT_CHAINS=$(FLOW_OUT)/scan_chains.txt taskset -c $(SCAN_CPUS) bash scripts/scan_shift.sh
+
+scan-shift:
+	KFIT_ODB=$(SCAN_ODB) $(SCAN_SHIFT)
+
+# The shift must fail on a copy with one link of chain 3 moved, and on that chain alone.
+scan-shift-fault:
+	mkdir -p $(SCAN_FAULT)
+	KFIT_ODB=$(SCAN_ODB) KFIT_CHAINS=$(FLOW_OUT)/scan_chains.txt KFIT_BAD_ODB=$(SCAN_FAULT)/broken.odb \
+	  taskset -c $(SCAN_CPUS) openroad -exit -no_splash tests/cases/scan_broken_chain/mutate.tcl
+	! KFIT_ODB=$(SCAN_FAULT)/broken.odb KFIT_SCAN_BUILD=$(SCAN_FAULT)/run $(SCAN_SHIFT)
+	grep -qx "SCAN-SHIFT FAIL: chains 3" $(SCAN_FAULT)/run/result.txt
 
 clock-tree:
 	KFIT_ODB=$(FINAL_ODB) KFIT_SPEF=$(FLOW_RESULTS)/6_final.spef \

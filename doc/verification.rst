@@ -359,6 +359,39 @@ The bench now catches three survivors of earlier draws: a seed bit of the
 weight unit and a ``sigma`` bit of object 11 (``sparse``), and an
 acknowledge that lets a slow ``COMMIT`` complete early (``apb_rules``).
 
+Scan shift
+----------
+
+We check every scan chain of a database by simulating its gate netlist
+(``make scan-shift``, or ``SCAN_ODB=...`` for another database). OpenROAD
+writes the netlist, and a walk back from each ``scan_out`` port through the
+scan flops, buffers, inverters and the ``scan_mode`` gate gives the chain's
+flops and inverting stages. The flops must match the flow's chain listing in
+number and order. Verilator runs the netlist with the kit's combinational
+models and our own models of the scan flop and clock gate
+(``tb/scan_cells.sv``). We use our own because the kit provides RVT models
+only, and because its sequential models let a flop load its neighbour's new
+value under Verilator in a three-flop test.
+
+The testbench ``kfit_scan_tb`` holds ``scan_mode`` and ``scan_en`` high and
+runs both clocks at 100 MHz. It shifts a pseudo-random pattern into every
+chain for twice the longest chain. Every bit at ``scan_out`` must equal the
+bit shifted in one chain length earlier, inverted once per inverting stage,
+and the listing's length must be the only delay at which the output repeats
+the input. Verilator has two states only, so the shift runs from all-zero
+and all-one start values, and a bit that differs between the two counts as
+unknown. The check fails on any mismatch or unknown bit, on a listed chain
+missing from the netlist, and on a missing file, model or tool.
+
+It passed on the globally placed, detail-placed and clock-tree databases of
+run r05 (chains of 2,950 and 2,951 flops on ``clk`` and 88 on ``pclk``, no
+mismatch, no unknown bit, about 4 minutes, most of it the Verilator build).
+The fault case ``scan_broken_chain`` moves one scan input of chain 3, and the
+check then fails on chain 3 alone (``make scan-shift-fault``). It was also
+seen to fail on a cut scan input, on a listing with an extra chain, without
+Verilator on the path, and on the synthesized database, whose flops have no
+scan model.
+
 Running it
 ----------
 

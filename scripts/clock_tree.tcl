@@ -46,6 +46,7 @@ dict for {clock limit} $limits {
     continue
   }
   with_output_to_variable text { report_clock_skew -setup }
+  puts $text
   if {![regexp -line "^Clock $clock\\s*\$" $text]} {
     puts $text
     puts "CLOCK FAIL: no skew report for $clock"
@@ -60,7 +61,7 @@ dict for {clock limit} $limits {
     set failed 1
     continue
   }
-  set skew [expr {$source + $target - $crpr}]
+  set skew [expr {$source + $target + $crpr}]
   puts [format "clock %s insertion %.1f to %.1f ps, sink spread %.1f ps, skew %.1f ps (limits %.0f, %.0f)" \
     $clock $min $max $spread $skew [dict get $limit insertion] [dict get $limit skew]]
   if {$max > [dict get $limit insertion]} {

@@ -48,15 +48,20 @@ reason = "scan chains are stitched by the flow after synthesis; functional mode 
 workload = "test=workload"
 mode = "func"
 
-# CROSSINGS
-# In scan shift the reset synchronizers are links of the chains, so the raw
-# resets are not judged there. Shift is tested by the scan shift simulation.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan shift mode; the reset synchronizer flops are shifted as chain links and the resets are held inactive by the tester"
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["cand_data[12]", "cand_data[13]", "cand_data[14]", "cand_data[15]", "cand_data[46]", "cand_data[47]", "cand_data[62]", "cand_data[63]"]
+reason = "bits 15:12 of the candidate word are zero by format, and both square-root masses fit in 14 bits, so bits 47:46 and 63:62 are always 0"
 
+[[allow]]
+what = "unread_input"
+names = ["obj_data[36]", "obj_data[37]", "obj_data[38]", "obj_data[39]", "obj_data[40]", "obj_data[41]", "obj_data[42]", "obj_data[43]", "obj_data[44]", "obj_data[45]", "obj_data[46]", "obj_data[47]", "obj_data[48]", "obj_data[49]", "obj_data[50]", "obj_data[51]", "obj_data[52]", "obj_data[53]", "obj_data[54]", "obj_data[55]", "obj_data[56]", "obj_data[57]", "obj_data[58]", "obj_data[59]", "obj_data[60]", "obj_data[61]", "obj_data[62]", "obj_data[63]", "paddr[0]", "paddr[1]"]
+reason = "bits 63:36 of the object word are unused by format, and APB byte address bits 1:0 are ignored because every register is a 32-bit word"
+
+# CROSSINGS
+# Sign-off searches the functional mode only, since shift mode does
+# nothing but shift the chains.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
