@@ -40,36 +40,31 @@ We sized the core from the first synthesis of the full RTL:
    * - core at 56% (placed cells and tables / 0.56)
      - 42,370
 
-The core is 244.566 x 174.69 um (4,529 sites by 647 rows, 42,723 um2), which
-gave 55.5% with that cell area. The die adds margins for the pins of 3.024 um
-(56 sites) east and west and 2.16 um (8 rows) north and south, so that the
-die is 1.4:1 as well: 250.614 x 179.01 um, 44,862 um2. The settings are
-``KFIT_CORE_WIDTH``, ``KFIT_CORE_HEIGHT``, ``KFIT_MARGIN_X`` and
-``KFIT_MARGIN_Y`` in ``flow/config.mk``.
+The first core was 244.566 x 174.69 um (4,529 sites by 647 rows, 42,723
+um2), which gave 55.5% with that cell area.
 
-Outline for RTL freeze
-~~~~~~~~~~~~~~~~~~~~~~
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
 
 The outline is fixed at RTL freeze from the measured area, so that it holds
-through closure and the kit-update ECO. Run r05 measured the placed cells
-(after scan and global placement, taps in) at 21,690 um2, and the tables are
-1,931 um2, 23,621 um2 in all. The derivation is:
+through closure and the kit-update ECO. The carry-save multiplier (run r06)
+was the last RTL change that the runs called for. On the first core its
+placed cells (after scan and global placement, taps in) measured 20,198
+um2, and the tables are 1,931 um2, 22,129 um2 in all. The derivation is:
 
-- core area at 56%: 23,621 / 0.56 = 42,181 um2
-- core height at 1.4:1: (42,181 / 1.4) ^ 0.5 = 173.58 um, rounded up to
-  643 rows of 0.27 um, 173.61 um
-- core width: 1.4 x 173.61 = 243.05 um, 4,501 sites of 0.054 um, 243.054 um
-- core 243.054 x 173.61 um, 42,197 um2, which gives 55.98%
+- core area at 56%: 22,129 / 0.56 = 39,517 um2
+- core height at 1.4:1: (39,517 / 1.4) ^ 0.5 = 168.01 um, rounded up to
+  623 rows of 0.27 um, 168.21 um
+- core width: 1.4 x 168.21 = 235.494 um, exactly 4,361 sites of 0.054 um
+- core 235.494 x 168.21 um, 39,612 um2, which gives 55.9% with the same cells
 - margins of 3.024 um (56 sites) east and west and 2.16 um (8 rows) north and
-  south, which keep the die at 1.4:1 and leave room for the pins and the
-  power ring's vias
-- die 249.102 x 177.93 um, 44,323 um2
+  south, which keep the die at 1.4:1 and leave room for the pins
+- die 241.542 x 172.53 um, 41,673 um2
 
-Run r05 still uses the core of the first synthesis (244.566 x 174.69 um,
-55.29%), which lies inside the plan's band of 54% to 58%. The derived
-outline replaces it once the RTL is frozen. The multiplier change that the
-timing of r05 calls for moves the cell area again, so the derivation is
-repeated on the frozen RTL before the outline enters the limits.
+The settings are ``KFIT_CORE_WIDTH``, ``KFIT_CORE_HEIGHT``, ``KFIT_MARGIN_X``
+and ``KFIT_MARGIN_Y`` in ``flow/config.mk``. Global placement on the smaller
+core packs the cells differently, so the utilization that the flow reports
+there differs slightly from 55.9% (run r06 gives the measured figure).
 
 Floorplan
 ---------

@@ -45,8 +45,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1136
 # Core of 1.4:1 sized for 56% utilization after scan insertion and global
 # placement; width a multiple of the site (0.054 um), height of the row
 # (0.27 um). The bands run west to east along the data flow.
-KFIT_CORE_WIDTH ?= 244.566
-KFIT_CORE_HEIGHT ?= 174.69
+KFIT_CORE_WIDTH ?= 235.494
+KFIT_CORE_HEIGHT ?= 168.21
 # Margins of 56 sites and 8 rows keep the die at 1.4:1 as well.
 KFIT_MARGIN_X ?= 3.024
 KFIT_MARGIN_Y ?= 2.16
