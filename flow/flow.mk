@@ -94,11 +94,14 @@ route: $(if $(FLOW_ONLY),,grt)
 
 # The repair on the routed database writes 6_1_fill.odb, where the flow's
 # finishing steps take over (the kit has no metal fill).
+# FLOW_ECO=0 hands the routed database on unchanged, as the stock flow does.
+FLOW_ECO ?= 1
+FLOW_ECO_STEPS = $(if $(filter 1,$(FLOW_ECO)),run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,do-6_1_fill do-6_1_fill.sdc)
+
 eco: $(if $(FLOW_ONLY),,route)
 	$(FLOW_STAGE) eco $(FLOW_RESULTS) $(FLOW_RESULTS)/6_1_fill.odb "DESIGN ROUTING" \
 	  "$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/kfit_func.sdc" -- \
-	  $(call FLOW_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) \
-	  run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	  $(call FLOW_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) $(FLOW_ECO_STEPS)
 
 final: $(if $(FLOW_ONLY),,eco)
 	$(FLOW_STAGE) final $(FLOW_RESULTS) $(FLOW_RESULTS)/6_final.gds "DESIGN FINISHING" \
