@@ -8,7 +8,7 @@ SIGNOFF_ARGS ?=
 include flow/flow.mk
 
 .PHONY: all ci model-test vectors bench-check early floorplan-check four-state signoff signoff-run \
-  clock-tree slvt-share final-floorplan scan-shift scan-shift-fault picture clean
+  clock-tree slvt-share final-floorplan scan-shift scan-shift-fault views picture clean
 
 all: final
 
@@ -73,6 +73,13 @@ slvt-share:
 final-floorplan:
 	KFIT_ODB=$(FINAL_ODB) openroad -exit -no_splash scripts/utilization.tcl
 	python3 scripts/check_floorplan.py --final $(FINAL_ODB) $(FLOW_OUT)/scan_chains.txt
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlist, SPEF and Liberty at SS and FF, and the SDC of each mode.
+# With VIEWS_ODB the views come from that database and the flow is left alone.
+VIEWS_ODB ?=
+views: $(if $(VIEWS_ODB),,final)
+	KFIT_ODB=$(or $(VIEWS_ODB),$(FINAL_ODB)) scripts/views.sh
 
 clean:
 	rm -rf build/flow build/signoff

@@ -381,6 +381,53 @@ straps over the seed tables alone changed nothing (17.3 mV). M8 and M9
 carry no signals, and the denser M7 takes about a quarter of its tracks,
 where signals use 0.3%.
 
+Hand-off views
+--------------
+
+``make views`` writes the views of the block into ``build/views``, from
+``6_final.odb`` or from the database that ``VIEWS_ODB`` names.
+``scripts/views.sh`` runs ``scripts/views.tcl`` once for each view or corner,
+and takes a list of steps (``gds lef verilog SS FF func shift``) when only
+some are wanted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``kfit.gds``
+     - copy of ``6_final.gds``
+   * - ``kfit.lef``
+     - abstract with every occupied layer blocked
+   * - ``kfit.v``
+     - netlist without fill, decap and tap cells
+   * - ``kfit_SS.spef``, ``kfit_FF.spef``
+     - parasitics from OpenRCX with the kit's rules
+   * - ``kfit_SS.lib``, ``kfit_FF.lib``
+     - timing models of the functional mode
+   * - ``kfit_func.sdc``, ``kfit_shift.sdc``
+     - constraints of each mode as read on the layout, clocks propagated
+
+- The kit's rules hold a single model, so the max RC at SS and the min RC at
+  FF are the same extraction, as in the flow's final report. A database
+  without routes gets SPEF estimated from placement, with a warning.
+- Each timing model is written in a session with only its own corner's
+  Liberty. With both corners loaded, the FF model took the SS clock to
+  output (536 ps against 329 ps on ``cand_data[0]``, on the r05 clock-tree
+  database).
+- The models are read from a copy of the functional constraints without
+  ``set_driving_cell`` (``build/views/undriven``), because
+  ``write_timing_model`` counts the BUFx4 on ``clk`` into every arc. At SS
+  that moved clock to output and hold by about 50 ps.
+- Port delays refer to the register nearest the mean clock arrival at both
+  corners, so the SDC is written with both corners and both SPEF files
+  loaded. Each written SDC is then read in ``sta`` on the netlist and SPEF
+  alone, and must give the same worst setup and hold slack as the database.
+- Every step removes its outputs first and again when it fails. A missing or
+  stale input, a tool error, a name in an SDC or SPEF that matches nothing,
+  a LEF pin without shapes and a netlist that still holds physical cells
+  each stop it.
+
 Flow and checks
 ---------------
 
