@@ -8,7 +8,7 @@ SIGNOFF_ARGS ?=
 include flow/flow.mk
 
 .PHONY: all ci model-test vectors bench-check early floorplan-check four-state signoff signoff-run \
-  clock-tree slvt-share final-floorplan scan-shift scan-shift-fault views picture clean
+  clock-tree slvt-share final-floorplan scan-shift scan-shift-fault views picture picture-routed clean
 
 all: final
 
@@ -88,3 +88,8 @@ clean:
 picture: place
 	KFIT_ODB=$(FLOW_RESULTS)/3_place.odb KFIT_BOXES=$(FLOW_OUT)/boxes.txt openroad -exit -no_splash scripts/layout_boxes.tcl
 	klayout -zz -r scripts/layout_png.py -rd boxes=$(FLOW_OUT)/boxes.txt -rd png=runs/placed.png
+
+# PICTURE OF THE ROUTED DESIGN
+picture-routed: final
+	klayout -zz -r scripts/layout_routed_png.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=runs/routed.png
