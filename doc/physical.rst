@@ -455,12 +455,27 @@ Flow and checks
    * - ``cts``
      - clock tree, table clocks, repair
      - ``4_cts.odb``
-   * - ``route``, ``final``
-     - global and detailed routing, fill, reports
+   * - ``grt``
+     - global routing with repair of the worst tenth of the setup endpoints
+       and of hold
+     - ``5_1_grt.odb``
+   * - ``route``
+     - detailed routing, fill cells
+     - ``5_route.odb``
+   * - ``eco``
+     - repair on the extracted routed database where setup or hold is
+       missed (``flow/eco.tcl``); ``FLOW_ECO=0`` passes the database on
+     - ``6_1_fill.odb``
+   * - ``final``
+     - final report, extraction, GDS
      - ``6_final.odb``, ``6_final.gds``
 
 Every stage runs at 8 threads pinned to CPUs 7 to 14 (``FLOW_CORES``,
-``FLOW_CPUS``) and keeps the database of each step. ``flow/stage.sh`` runs a
+``FLOW_CPUS``) and keeps the database of each step. Detailed routing and the
+ECO stage run at 10 threads on CPUs 5 to 14 (``FLOW_ROUTE_CORES``,
+``FLOW_ROUTE_CPUS``). At 14 threads the router of run r06 grew to 46 GB in
+its second iteration and the kernel stopped it, because the machine has
+48 GB. ``flow/stage.sh`` runs a
 stage only when the content of its inputs has changed since its last
 successful run: the previous stage's database, the stage's own scripts, the
 ``DESIGN`` section and the stage's own section of ``flow/config.mk``, and

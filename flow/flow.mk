@@ -30,9 +30,11 @@ FLOW_MAKE_WITH = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_OVERRIDES)
 FLOW_MAKE = $(call FLOW_MAKE_WITH,$(FLOW_CPUS),$(FLOW_CORES))
 
-# Detailed routing is the longest stage and runs alone, so it gets more threads.
-FLOW_ROUTE_CORES ?= 14
-FLOW_ROUTE_CPUS ?= 1-14
+# Detailed routing is the longest stage and runs alone, so it gets more
+# threads. At 14 threads the router reached 46 GB in its second iteration
+# and was stopped by the kernel (48 GB machine), so it runs at 10.
+FLOW_ROUTE_CORES ?= 10
+FLOW_ROUTE_CPUS ?= 5-14
 
 # Setup repair at global route works on the worst tenth of the endpoints, which
 # sets the WNS, and leaves the rest to the repair on the routed database.

@@ -12,7 +12,14 @@ figure that the run did not reach.
 | r02 | detailed placement with repair | -0.007 | -0.170 | -0.284 (ideal clocks) | - | - | 23,996 | [r02](r02_first_placement.rst) |
 | r03 | clock tree with repair, func | -0.036 | -2.74 | +0.014 | - | - | - | [r02](r02_first_placement.rst) |
 | r04 | global route of r03 | - | - | - | 0 | - | - | [r04](r04_first_global_route.rst) |
+| r05 | detailed placement, 55.29% | -0.038 | -13.22 | - | - | - | 21,690 (global placement) | [r05](r05_first_full_pass.rst) |
+| r05 | clock tree with repair | -0.055 | -5.42 | +0.013 | - | - | - | [r05](r05_first_full_pass.rst) |
+| r05 | global route, stopped in repair | -0.091 (before repair) | - | - | 0 | - | - | [r05](r05_first_full_pass.rst) |
+| r06 | detailed placement, 55.86% | +0.002 | 0 | - | - | - | 20,197 (global placement) | [r06](r06_carry_save_to_gds.rst) |
+| r06 | clock tree with repair | -0.012 | -0.012 | +0.014 | - | - | - | [r06](r06_carry_save_to_gds.rst) |
+| r06 | global route with repair | +0.008 | 0 | +0.014 | 0 | - | 24,756 (with tables) | [r06](r06_carry_save_to_gds.rst) |
 
-All runs are of 2026-12-23, on the RTL at two lanes. The bench figures of
+Runs r01 to r05 are of 2026-12-23 and r06 of 2026-12-24, all on the RTL
+at two lanes; r06 and later have the carry-save multiplier. The bench figures of
 the same RTL (`signoff run --only bench`, every run passing) are 56 triplets
 a window, a latency of 252 cycles and 2 lanes.
