@@ -69,7 +69,7 @@ module kfit_mul #(
     // 3:2 REDUCTION
     // Rows are compressed in groups of three at every level, and the rows left over pass down unchanged.
     for (int level = 0; level < DEPTH; level++) begin
-      level_in = tree;
+      for (int row = 0; row < ROWS; row++) level_in[row] = tree[row];
       for (int row = 0; row < ROWS; row++) tree[row] = '0;
       for (int group = 0; group < rows_after(level) / 3; group++) begin
         x = level_in[3*group];
