@@ -103,25 +103,43 @@ foreach inst [$block getInsts] {
     dict set tails $index $inst
   }
 }
+# Next link of a chain from a net: a scan input, or the chain's scan_out
+# buffer, reached directly or through hold buffers (routed database).
+proc next_link {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
+    if {[string match u_scan_tail.* [$inst getName]]} { return [list tail $inst] }
+  }
+  if {$depth >= 8} { return {} }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set found [next_link [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    if {[llength $found]} { return $found }
+  }
+  return {}
+}
+
 for {set chain 0} {$chain < 8} {incr chain} {
   set term [$block findBTerm "scan_in\[$chain\]"]
   set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
   set length 0
   set roots {}
+  set tail no
   while {$net ne "NULL"} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+    lassign [next_link $net 0] kind next
+    if {$kind eq "tail"} {
+      set tail [expr {[dict exists $tails $chain] && [dict get $tails $chain] eq $next ? "yes" : "no"}]
+      break
     }
-    if {$next eq ""} break
+    if {$kind ne "flop"} break
     incr length
     dict incr roots [clock_root $next]
     set net [[$next findITerm QN] getNet]
     if {$length > 100000} break
-  }
-  set tail no
-  if {$net ne "NULL" && [dict exists $tails $chain]} {
-    set tail [expr {[[[dict get $tails $chain] findITerm A] getNet] eq $net ? "yes" : "no"}]
   }
   puts "chain $chain $length $tail [dict keys $roots]"
 }
