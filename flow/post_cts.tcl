@@ -4,16 +4,38 @@ set block [ord::get_db_block]
 # Each table's clock pin gets a leaf buffer of its own, driven from the
 # same tree net as the leaf buffer of the nearest ungated flop, so that the
 # table is clocked with its logic.
+proc kfit_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# A leaf is ungated when its net reaches the clock port through buffers and
+# inverters alone. In r06 the nearest flop of one seed table sat behind a
+# lane's clock gate, which gated the table's clock.
+proc kfit_ungated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [kfit_driver $net]
+    if {$driver eq ""} { return 0 }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves [list $inst [$iterm getInst]]
-    }
-  }
+  set driver [kfit_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  if {![kfit_ungated $net]} continue
+  lappend leaves [list $inst $driver]
 }
 dict for {name root} $::kfit_table_clocks {
   set table [$block findInst $name]
