@@ -24,6 +24,12 @@ set setup_met [expr {[sta::worst_slack_cmd max] >= 0.0}]
 set hold_met [expr {[sta::worst_slack_cmd min] >= 0.0}]
 if {$setup_met && $hold_met} {
   utl::info FLW 941 "Setup and hold are met on the routed database, so nothing is repaired."
+  # Extraction drops the router's patches from the database in memory, so
+  # the routed database is handed on as a file. In r06 it was written from
+  # memory, and sign-off found V1 enclosure faults that stock blocks lack.
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
 } else {
   # Every cell and its place, and every net's pins, before the repair, to
   # find what changed.
@@ -97,6 +103,9 @@ if {$setup_met && $hold_met} {
   global_connect
 }
 
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # FIGURES
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
@@ -105,5 +114,3 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
