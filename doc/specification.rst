@@ -232,5 +232,5 @@ frozen design, so that the ECO can resize and swap cells in place.
 - Hold: the frozen design closes hold at FF with a margin of 15 ps, which
   more wire capacitance only helps.
 
-These are targets. Run r03 (clock tree with repair) reads -36 ps of setup
-slack, so the 30 ps margin is not yet held.
+These are targets. Run r06 closes setup at sign-off with 18 ps and hold at
+FF with 6 ps, so the 30 ps setup margin is not yet held.

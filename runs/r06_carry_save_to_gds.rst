@@ -138,4 +138,97 @@ has 48 GB and had no swap)::
    oom_reaper: reaped process 22323 (openroad.bin), now anon-rss:0kB
 
 It ran again at 10 threads, with a 40 GB swap file set up on the build
-machine as a reserve. Its first iteration took 24 minutes and 43 GB.
+machine as a reserve, which it did not touch. It converged in seven
+iterations and 104 minutes, at a peak of 47 GB::
+
+   [INFO DRT-0199]   Number of violations = 72.     (after the 3rd iteration)
+   [INFO DRT-0199]   Number of violations = 0.      (after the 6th)
+   Took 6210 seconds: detailed_route
+
+ECO stage and final database
+----------------------------
+
+``flow/eco.tcl`` extracted the routed database and found both corners met,
+so it repaired nothing::
+
+   worst slack max 18.10
+   worst slack min 3.29
+   tns max 0.00
+   [INFO FLW-0941] Setup and hold are met on the routed database, so nothing is repaired.
+
+The final database holds 150,738 cells and 22,824 um2 of them, 62.49% of
+the core with the tables. The GDS is 163 MB.
+
+Sign-off
+--------
+
+``make -j4 signoff SIGNOFF_CORES=14 SIGNOFF_ARGS=--record`` found every
+stage unchanged and ran ``signoff run`` and our own checks. The check lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants, size, structure, crossings
+     - pass
+   * - placement, macros, grid, parasitics, corners, slack, clocks, sdc,
+       constrained, exceptions
+     - pass
+   * - antenna, rebuilt, frozen
+     - N/A (no antenna rules in the kit, nothing listed)
+   * - equiv
+     - fail: ``u_lane[0].u_fit.u_ram_seed.u_macro/clk`` differs (above)
+   * - gatesim
+     - 11 of 22: every run passes on the synthesized netlist and fails on
+       the final one
+   * - power, ir
+     - error: the workload fails on the final netlist (50 errors)
+   * - electrical
+     - fail: ``scan_out[0]`` to ``scan_out[7]`` have no buffer
+   * - drc
+     - fail: 17 database shapes on M2 missing from the GDS, and V1.M2.EN.2
+       29,936, M3.S.6 1,881, M2.S.6 192, V1.S.3 13, M4.S.2 2, M2.S.2 1 in 90
+       of 450 windows
+   * - lvs
+     - fail: the same 17 M2 shapes
+
+The worst functional paths at sign-off::
+
+   SS setup +0.0181  u_regs.u_slave.req_wdata[4]$_DFFE_PP_ -> u_regs.u_core.tbl_wdata[4]$_DFFE_PP_
+   FF hold  +0.0061  u_regs.u_core.tbl_wdata[27]$_DFFE_PP_ -> u_lane[1].u_fit.u_ram_seed.u_macro
+
+and in shift mode setup +8.8817 ns at SS and hold +0.0061 ns at FF. The
+setup path is the APB crossing, bounded to one ``clk`` period.
+
+The gate-level runs fail from the first candidate words on (cycles 85,299
+to 85,587 of each run), as the gated seed table clock predicts. The DRC
+markers sit on M2 and M3 corners and on V1 enclosures, where the router adds
+patches. The ECO stage had written its database after
+``extract_parasitics``, which drops those patches (as the sign-off notes
+warn), so it now copies an unrepaired database as a file. That cause is
+likely but was not proved on r06.
+
+Own checks in the same ``make signoff``:
+
+- ``scripts/scan_shift.sh``: ``SCAN-SHIFT PASS: 8 chains`` (3,012 or 3,013
+  flops on ``clk``, 88 on ``pclk``).
+- ``scripts/slvt_share.tcl``: ``slvt 6038 of 150738 cells, 4.0%``.
+- ``scripts/clock_tree.tcl`` with the final SPEF::
+
+     clock clk insertion 287.2 to 411.9 ps, sink spread 124.7 ps, skew 239.6 ps (limits 400, 114)
+     clock pclk insertion 64.7 to 82.2 ps, sink spread 17.5 ps, skew 8.8 ps (limits 400, 114)
+
+- ``scripts/four_state.sh`` failed: Icarus could not compile the
+  whole-array copy in the new ``kfit_mul``. The copy is now a loop, and the
+  run passes.
+- ``check_floorplan.py --final`` failed on every chain, since its walk did
+  not pass the hold buffers on the scan links. The walk now passes them, and
+  the check passes on the routed database (wire layers M1 to M7) and on the
+  placed one.
+
+Not run
+-------
+
+The hand-off views were not written from this database, and the fixes
+above (table clocks, ECO copy, scan_out buffers) wait for the next run.

@@ -2,7 +2,8 @@
 
 One row a run that decided something. Setup figures are at the SS corner
 (0.63 V, 100 C) with 5% OCV and the locked uncertainties, from the flow's own
-timer with placement parasitics; hold is at the FF corner. A dash marks a
+timer with placement or global-route parasitics, except the sign-off row,
+which is `signoff run` on extracted parasitics; hold is at the FF corner. A dash marks a
 figure that the run did not reach.
 
 | run | stage reached | WNS (ns) | TNS (ns) | hold WNS (ns) | overflow | DRC | cell area (um2) | record |
@@ -18,6 +19,7 @@ figure that the run did not reach.
 | r06 | detailed placement, 55.86% | +0.002 | 0 | - | - | - | 20,197 (global placement) | [r06](r06_carry_save_to_gds.rst) |
 | r06 | clock tree with repair | -0.012 | -0.012 | +0.014 | - | - | - | [r06](r06_carry_save_to_gds.rst) |
 | r06 | global route with repair | +0.008 | 0 | +0.014 | 0 | - | 24,756 (with tables) | [r06](r06_carry_save_to_gds.rst) |
+| r06 | detailed route, GDS, sign-off (extracted) | +0.018 | 0 | +0.006 | 0 | 0 router; drc 32,025 markers in 6 rules | 24,756 (with tables) | [r06](r06_carry_save_to_gds.rst) |
 
 Runs r01 to r05 are of 2026-12-23 and r06 of 2026-12-24, all on the RTL
 at two lanes; r06 and later have the carry-save multiplier. The bench figures of
