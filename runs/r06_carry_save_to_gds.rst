@@ -163,7 +163,8 @@ Sign-off
 --------
 
 ``make -j4 signoff SIGNOFF_CORES=14 SIGNOFF_ARGS=--record`` found every
-stage unchanged and ran ``signoff run`` and our own checks. The check lines:
+stage unchanged and ran ``signoff run`` and our own checks, and ended in
+failure, as the checks below show. The check lines:
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +193,26 @@ stage unchanged and ran ``signoff run`` and our own checks. The check lines:
        of 450 windows
    * - lvs
      - fail: the same 17 M2 shapes
+   * - routing
+     - fail: Min_Area M2 25,863, Corner_Spacing M3 8,242, M4 1,219, M2 803
+       and smaller counts in other rules, with the note "no wire has a
+       patch: extract_parasitics drops them"
+   * - rtl
+     - fail: 166 of 21,492 registers' next states and 109 of 289 macro
+       inputs differ from the RTL (first ``u_event.ram_addr[0]``); only the
+       lane 0 seed table clock is explained so far
+   * - goals
+     - pass (no triplet short of the cap, latency 252 cycles)
+   * - levels, faults, record
+     - N/A; 16 figures written to ``runs/signoff.csv``
+
+The verdict line::
+
+   SIGNOFF FAIL kfit (not signed off): 19 passed; failed: gatesim, equiv, rtl, routing, power, ir, drc, lvs, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 37 minutes at 14 cores. Its figures, as written to
+``runs/signoff.csv``: setup slack 0.0181 ns, hold slack 0.006138 ns, cell
+area 22,665 um2, wire length 604,050 um, 137,582 synthesized cells.
 
 The worst functional paths at sign-off::
 

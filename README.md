@@ -12,9 +12,10 @@ on ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, with seven SRAMs.
 ![routed layout, signal metal M2 to M7](runs/routed.png)
 
 The design is **not signed off**. Run r06 took it through the whole flow to
-GDS, and `make signoff` ran on it. Equivalence, the gate-level bench, power,
-IR drop, DRC, LVS and the port buffers of `scan_out` fail there, and so do
-our own clock tree limits. Every miss stands in `signoff/pending` with its
+GDS, and `make signoff` ran end to end on it: `SIGNOFF FAIL`, 19 checks
+passed, and equivalence, the RTL comparison, the gate-level bench, power,
+IR drop, routing rules, DRC, LVS and the port buffers of `scan_out` failed,
+as did our own clock tree limits. Every miss stands in `signoff/pending` with its
 figure and is listed under "Open items" below.
 
 ## Targets and results
@@ -34,7 +35,7 @@ figure and is listed under "Open items" below.
 | SLVT share | at most 35% of cells | 4.0% (6,038 of 150,738) | r06, `scripts/slvt_share.tcl` |
 | routing | M1 to M7 for signals, no overflow, no router violation | M1 to M7; global route without overflow; detailed route 0 violations | r06 |
 | static IR drop | at most 2% per rail | not measured: the workload fails on the final netlist | r06 |
-| DRC, LVS | clean | 17 M2 shapes missing from the GDS; 32,000 markers in six rules | r06, `signoff run` |
+| DRC, LVS, routing rules | clean | 17 M2 shapes missing from the GDS; 32,000 deck markers in six rules; 37,000 router-rule markers, no wire has its patch | r06, `signoff run` |
 | clock tree (own script) | insertion under 400 ps, skew under 114 ps | insertion 287 to 412 ps, skew 240 ps | r06, `scripts/clock_tree.tcl` |
 | scan shift simulation (own script) | every chain shifts | 8 of 8 chains, no mismatch | r06, `scripts/scan_shift.sh` |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 15 of 15 items; 100% lines, 99.0% branches; mutants pass | r06, `signoff run` |
@@ -50,7 +51,9 @@ The run names refer to `runs/README.md`.
   ungated leaves (`flow/post_cts.tcl`), but the clock tree and every later
   stage have not been run again with it. Power and IR drop need the
   workload on the final netlist, so they are not measured either.
-- DRC and LVS: 17 wires or vias on M2 of the database are missing from the
+- The RTL comparison (`rtl`) finds 166 registers and 109 macro inputs whose
+  next state differs from the RTL; only the lane 0 seed table is explained.
+- Routing, DRC and LVS: 17 wires or vias on M2 of the database are missing from the
   GDS, and about 32,000 markers stand in six rules that stock blocks do not
   break (V1 enclosure by M2, corner spacing on M2 and M3). The ECO stage wrote
   the routed database after extraction, which drops the router's patches.
