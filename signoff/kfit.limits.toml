@@ -75,3 +75,12 @@ max = 0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 264
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die 241.542 x 172.53 um (1.4:1), from 56% utilization of the frozen RTL's
+# placed cells and tables at 1.4:1 (physical design notes, "Outline at RTL
+# freeze"). The frozen design and its kit-update ECO keep it.
+[[goal]]
+figure = "die_area_um2"
+min = 41672
+max = 41674
