@@ -30,6 +30,9 @@ module kfit_regs_core
   input  logic              inc_triplet,
   output logic              tbl_rd,
   output logic              tbl_wr,
+  // Kept binary: synthesis and the RTL comparison both recode it as a state
+  // machine, with encodings that differ.
+  (* fsm_encoding = "none" *)
   output logic [2:0]        tbl_sel,
   output logic [7:0]        tbl_addr,
   output logic [31:0]       tbl_wdata,
