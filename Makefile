@@ -93,3 +93,39 @@ picture: place
 picture-routed: final
 	klayout -zz -r scripts/layout_routed_png.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=runs/routed.png
+
+# KIT UPDATE
+# Generated from the installed kit on every run, never committed.
+KIT_BUILD ?= build/kit
+KIT_FAULT ?= build/kit_fault
+BANNED_ODB ?= build/flow/results/asap7/kfit/eco/6_final.odb
+BANNED_FAULT ?= build/banned_cell
+BANNED_CPUS ?= 0-3
+BANNED_COUNT = KFIT_BANNED=$(KIT_BUILD)/banned_cells.txt taskset -c $(BANNED_CPUS) openroad -exit -no_splash scripts/banned_cells.tcl
+
+.PHONY: kit-update kit-check kit-check-fault banned-count banned-count-fault
+
+kit-update:
+	$(PYTHON) scripts/kit_update.py $(KIT_BUILD)
+
+kit-check: kit-update
+	$(PYTHON) scripts/check_kit_update.py $(KIT_BUILD)
+
+# The check must fail on rules with M5 raised by 12%, and on a list without the SLVT clock gate.
+kit-check-fault: kit-update
+	$(PYTHON) tests/cases/kit_update_bad/mutate.py $(KIT_BUILD) $(KIT_FAULT)
+	set -o pipefail; ! $(PYTHON) scripts/check_kit_update.py $(KIT_FAULT)/rules | tee $(KIT_FAULT)/rules.log
+	grep -q "^FAIL rcx_patterns.rules line [0-9]* (M5 OVER)" $(KIT_FAULT)/rules.log
+	set -o pipefail; ! $(PYTHON) scripts/check_kit_update.py $(KIT_FAULT)/banned | tee $(KIT_FAULT)/banned.log
+	grep -qx "FAIL banned_cells.txt: ICGx1_ASAP7_75t_SL (slvt_sequential) is banned but not listed" $(KIT_FAULT)/banned.log
+
+banned-count: kit-update
+	KFIT_ODB=$(BANNED_ODB) $(BANNED_COUNT)
+
+# The count must fail on a copy with one clock gate swapped to its SLVT twin.
+banned-count-fault: kit-update
+	mkdir -p $(BANNED_FAULT)
+	KFIT_ODB=$(BANNED_ODB) KFIT_BAD_ODB=$(BANNED_FAULT)/banned.odb \
+	  taskset -c $(BANNED_CPUS) openroad -exit -no_splash tests/cases/banned_cell/mutate.tcl
+	set -o pipefail; ! KFIT_ODB=$(BANNED_FAULT)/banned.odb $(BANNED_COUNT) | tee $(BANNED_FAULT)/count.log
+	grep -Eq "^ +ICGx1_ASAP7_75t_SL +1 +slvt_sequential$$" $(BANNED_FAULT)/count.log
