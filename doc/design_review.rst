@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who saw only the
 requirements and the plan, each working concrete cases through it. A second
-reading of the plan added the cases S1 to S5. Each row gives the failing
-case, its severity, the fix, and the test or run that covers it.
+reading of the plan added the cases S1 to S5, and a reading of the
+repository after the first full pass (run r06) added R15 to R21. Each row
+gives the failing case, its severity, the fix, and the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,94 @@ case, its severity, the fix, and the test or run that covers it.
      - Square roots of the two masses in the output stage (LSB 1/16 GeV);
        registers are named and specified as mass squared.
      - model tests; every bench run compares the mass fields
+   * - R15
+     - The block synthesizes to 137,582 cells (r06) against the 50,000 of the
+       plan. Each lane builds its own tail with eight multipliers (about
+       14,000 cells), although the generator issues at most one triplet a
+       cycle and each triplet leaves its lane 48 cycles after it entered, so
+       the two lanes never finish in the same cycle. The sorter then keeps
+       two lists and merges them. The multipliers register both carry-save
+       rows at full width, the squares are built as general multipliers, and
+       every flop of a delay line is followed by an inverter (about 14,000
+       inverters at the first synthesis).
+     - serious
+     - The RTL stays frozen at two tails for release 1.0, and the planned
+       size in the specification is the measured count. Area recovery is
+       the first job after 1.0, with its own outline and bit-exact against
+       the bench: one shared tail and one list, Booth products and
+       squarers, carry-save registers no wider than the product bits that
+       are kept, and delay lines of alternating polarity.
+     - size check of ``signoff run``; cells and area by unit of the r06
+       netlist (``scripts/cells_by_unit.py``) in the specification, "Size"
+   * - R16
+     - The clock tree was built on the flow's stock settings and misses its
+       limits in r06: ``clk`` skew 240 ps against the 114 ps of the
+       specification, insertion up to 412 ps against 400 ps, and 8,336 hold
+       buffers. The tree builder hangs the clock gates on a tree of their
+       own ahead of the register tree. The SRAM clock pins were then moved
+       to leaves by a netlist edit, which put the lane 0 seed table behind a
+       clock gate and broke equivalence, the gate-level bench, power and IR
+       drop.
+     - serious
+     - A designed clock structure: gates split and placed beside their
+       flops, balanced levels, and the buffer list taken from the tree
+       report. Every SRAM clock pin reaches ``clk`` through buffers and
+       inverters only.
+     - own clock tree limits (``scripts/clock_tree.tcl``), and ``signoff``
+       equiv, gatesim and clocks on the next full run; hold-buffer count in
+       the runs table
+   * - R17
+     - Setup repair aimed at 10 ps, while the specification keeps 30 ps of
+       setup slack at SS for the kit update. r06 signs off with +18 ps, and
+       the worst path is the APB crossing into the table write data
+       (``u_regs.u_slave.req_wdata[4]`` to ``u_regs.u_core.tbl_wdata[4]``).
+     - serious
+     - Repair aims at the margins of the specification, with the flow's
+       margins raised to suit (``flow/config.mk``, section TIMING).
+     - ``signoff`` slack with at least 30 ps of setup at SS on the frozen
+       design
+   * - R18
+     - Figures stood without a record. README gave +0.018 ns as the hold
+       slack at SS, which is the setup figure, and quoted coverage without
+       a run. The grid script and the physical design notes gave a 1.5%
+       drop where the only record gives 2.5% on an older grid. The r06
+       timing was quoted although its netlist fails equivalence.
+     - serious
+     - Every figure names its run, and a figure taken from a netlist that
+       fails equivalence is marked as such.
+     - README targets table and the documents against the runs table and
+       ``runs/signoff.csv`` of the next full run
+   * - R19
+     - The scan chains ended near the north edge while ``scan_out`` is on
+       the south edge, and each port was driven straight by its
+       ``scan_mode`` AND gate, so the port buffer check of ``signoff``
+       electrical failed.
+     - minor
+     - An output buffer on each ``scan_out``, placed by the flow
+       (``flow/post_place.tcl``). The chains run north and back south in
+       columns, so they end beside their ports (``flow/scan_insert.tcl``,
+       ``kfit_scan_chains``).
+     - ``signoff`` electrical and our own scan shift simulation
+   * - R20
+     - Detailed routing peaked at 47 GB at 10 threads on a machine of 48 GB
+       (r06), with a swap file that no committed file creates.
+     - serious
+     - The routing thread count is pinned from the measured peak, with
+       headroom, on a machine without swap, and the peak memory of every
+       routing run is recorded.
+     - routing records of the next full run
+   * - R21
+     - The RTL comparison (``signoff`` rtl) found 166 registers and 109
+       macro inputs whose next state differs from the RTL, the first being
+       ``u_event.ram_addr[0]``. Synthesis and the comparison's own reading
+       of the RTL both extract ``u_regs.u_core.tbl_sel`` as a state machine
+       and recode it one-hot into six bits, each with a different bit
+       assignment. Its bits were therefore paired with bits of another
+       meaning, and every table-bus register behind them differed. The
+       macro clock input was the gated lane 0 seed table clock from the
+       table clock hook.
+     - serious
+     - ``(* fsm_encoding = "none" *)`` on ``tbl_sel`` in
+       ``rtl/kfit_regs_core.sv``, so it stays binary. The table clock hook
+       takes ungated leaves only.
+     - ``signoff`` rtl and equiv on the next full run
