@@ -4,6 +4,7 @@
 
 set ::kfit_scan_chains {clk 7 pclk 1}             ;# clock and chain count
 set ::kfit_scan_band 2.7                         ;# serpentine band height, um
+set ::kfit_scan_section 21.6                     ;# section height along a column, um
 
 # SWAP
 # SDFH has the same D, CLK and QN as DFFHQN, plus SE and SI, so each flop
@@ -104,14 +105,23 @@ proc kfit_first_stage {inst domain_of} {
   return 0
 }
 
-proc kfit_serpentine {insts band} {
+# Serpentine over bands of the given width. Rows run west to east and back,
+# taken north to south when descending; columns run south to north and back,
+# taken west to east.
+proc kfit_serpentine {insts band {axis rows} {descending 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set row [expr {int(double($y) / $dbu / $band)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along [$inst getName] $inst]
+    if {$axis eq "rows"} {
+      set lane [expr {int(double($y) / $dbu / $band)}]
+      if {$descending} { set lane [expr {-$lane}] }
+      set along [expr {$lane % 2 ? -$x : $x}]
+    } else {
+      set lane [expr {int(double($x) / $dbu / $band)}]
+      set along [expr {$lane % 2 ? -$y : $y}]
+    }
+    lappend keyed [list $lane $along [$inst getName] $inst]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
@@ -139,34 +149,60 @@ proc kfit_clock_group {inst} {
   return none
 }
 
-# Flops behind one clock gate follow each other in a chain, so that few
-# scan hops cross between branches of the tree whose clocks arrive apart:
-# those all needed hold buffers. The groups are taken in the serpentine
-# order of their centres, and each group along the serpentine.
-proc kfit_scan_order {insts band} {
+# Scan in and scan out are on the south edge, so each chain runs north
+# through one column of the core and back south through the next. Columns
+# hold equal numbers of flops. Within a column the flops are taken in
+# sections, and within a section the flops behind one clock gate follow each
+# other: a scan hop between two branches of the tree, whose clocks arrive
+# apart, needs hold buffers almost always.
+proc kfit_scan_chains {insts count band section} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set groups {}
+  set by_x {}
   foreach inst $insts {
-    dict lappend groups [kfit_clock_group $inst] $inst
+    lassign [$inst getLocation] x y
+    lappend by_x [list $x [$inst getName] $inst]
   }
-  set keyed {}
-  dict for {group members} $groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $members {
+  set by_x [lsort -integer -index 0 [lsort -index 1 $by_x]]
+  set total [llength $by_x]
+  set columns [expr {2 * $count}]
+
+  set chains {}
+  set chain {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * $total / $columns}]
+    set last [expr {($column + 1) * $total / $columns - 1}]
+    set descending [expr {$column % 2}]
+
+    # Sections along the column, then clock groups within each section.
+    set pieces {}
+    foreach item [lrange $by_x $first $last] {
+      set inst [lindex $item 2]
       lassign [$inst getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+      set index [expr {int(double($y) / $dbu / $section)}]
+      dict lappend pieces [list $index [kfit_clock_group $inst]] $inst
     }
-    set x [expr {$sum_x / [llength $members]}]
-    set row [expr {int($sum_y / [llength $members] / $dbu / $band)}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $group $members]
+    set keyed {}
+    dict for {key members} $pieces {
+      set sum_y 0.0
+      foreach inst $members {
+        set sum_y [expr {$sum_y + [lindex [$inst getLocation] 1]}]
+      }
+      set centre [expr {$sum_y / [llength $members]}]
+      if {$descending} {
+        lappend keyed [list [expr {-[lindex $key 0]}] [expr {-$centre}] [lindex $key 1] $members]
+      } else {
+        lappend keyed [list [lindex $key 0] $centre [lindex $key 1] $members]
+      }
+    }
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
+      lappend chain {*}[kfit_serpentine [lindex $item 3] $band rows $descending]
+    }
+    if {$descending} {
+      lappend chains $chain
+      set chain {}
+    }
   }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
-    lappend ordered {*}[kfit_serpentine [lindex $item 3] $band]
-  }
-  return $ordered
+  return $chains
 }
 
 proc kfit_scan_stitch {chain_file} {
@@ -206,15 +242,13 @@ proc kfit_scan_stitch {chain_file} {
   set report [open $chain_file w]
   set chain 0
   foreach {clock count} $::kfit_scan_chains {
-    set ordered [kfit_scan_order [dict get $members $clock] $::kfit_scan_band]
-    set total [llength $ordered]
-    if {$total < $count} {
+    set total [llength [dict get $members $clock]]
+    if {$total < 2 * $count} {
       utl::error FLW 917 "$total flops on $clock cannot fill $count chains."
     }
+    set chains [kfit_scan_chains [dict get $members $clock] $count $::kfit_scan_band $::kfit_scan_section]
     for {set part 0} {$part < $count} {incr part} {
-      set first [expr {$part * $total / $count}]
-      set last [expr {($part + 1) * $total / $count - 1}]
-      set flops [lrange $ordered $first $last]
+      set flops [lindex $chains $part]
 
       # Move a synchronizer's first stage away from the tail.
       set end [expr {[llength $flops] - 1}]
@@ -260,7 +294,12 @@ proc kfit_scan_stitch {chain_file} {
       foreach inst $flops {
         puts $report [$inst getName]
       }
-      utl::info FLW 920 "Chain $chain on $clock: [llength $flops] flops."
+      set dbu [$block getDbUnitsPerMicron]
+      lassign [[lindex $flops 0] getLocation] head_x head_y
+      lassign [[lindex $flops end] getLocation] tail_x tail_y
+      utl::info FLW 920 [format "Chain %d on %s: %d flops, head at %.1f %.1f um, tail at %.1f %.1f um." \
+        $chain $clock [llength $flops] [expr {double($head_x) / $dbu}] [expr {double($head_y) / $dbu}] \
+        [expr {double($tail_x) / $dbu}] [expr {double($tail_y) / $dbu}]]
       incr chain
     }
   }

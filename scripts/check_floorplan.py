@@ -22,6 +22,7 @@ CHANNEL = 5.0
 SEED_CHANNEL = 3.0
 TABLES = {"jet": "west", "ele": "west", "muon": "west", "cosh": "middle", "cos": "middle"}
 CHAINS = {"clk": 7, "pclk": 1}
+TAIL_REACH = 20.0
 SIGNAL_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_LAYER = "M9"
 WEST_PORTS = r"obj_valid|obj_sof|obj_data\[\d+\]|clk|rst_n"
@@ -129,6 +130,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set length 0
   set roots {}
   set tail no
+  set last ""
   while {$net ne "NULL"} {
     lassign [next_link $net 0] kind next
     if {$kind eq "tail"} {
@@ -138,10 +140,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$kind ne "flop"} break
     incr length
     dict incr roots [clock_root $next]
+    set last $next
     set net [[$next findITerm QN] getNet]
     if {$length > 100000} break
   }
-  puts "chain $chain $length $tail [dict keys $roots]"
+  set tail_y -1
+  if {$last ne ""} {
+    set tail_y [format %.3f [expr {[lindex [$last getLocation] 1] / $dbu}]]
+  }
+  puts "chain $chain $length $tail $tail_y [dict keys $roots]"
 }
 
 if {[info exists ::env(KFIT_FINAL)]} {
@@ -295,9 +302,11 @@ def main():
     # SCAN CHAINS
     chains = [line for line in lines if line[0] == "chain"]
     per_clock = {}
-    for _, number, length, tail, *roots in chains:
+    for _, number, length, tail, tail_y, *roots in chains:
         check(int(length) > 0, f"chain {number} is empty")
         check(tail == "yes", f"chain {number} does not end on its scan_out buffer")
+        check(float(tail_y) - core[1] <= TAIL_REACH,
+              f"chain {number} ends {float(tail_y) - core[1]:.1f} um from the south edge, where scan_out is")
         check(len(roots) == 1, f"chain {number} mixes clocks {roots}")
         if roots:
             per_clock[roots[0]] = per_clock.get(roots[0], 0) + 1
