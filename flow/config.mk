@@ -68,12 +68,21 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(KFIT_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(KFIT_FLOW)/post_place.tcl
 
+# TIMING
+# Setup repair aims above the specification's 30 ps at SS, because sign-off's
+# extracted timing has come out up to 12 ps below the flow's own estimate.
+# Hold keeps the specification's 15 ps at FF: at 25 ps the tree stage added
+# 21,800 hold buffers against 12,600 (trial on the r06 placement), and the
+# few paths that sign-off reads lower are repaired on the routed database.
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 15
+
 # CLOCK TREE
 export PRE_CTS_TCL = $(KFIT_FLOW)/pre_cts.tcl
+export KFIT_GATES_TCL = $(KFIT_FLOW)/clock_gates.tcl
+export KFIT_GATE_SINKS ?= 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(KFIT_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

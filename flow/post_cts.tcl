@@ -1,9 +1,9 @@
 set block [ord::get_db_block]
 
 # TABLE CLOCKS
-# Each table's clock pin gets a leaf buffer of its own, driven from the
-# same tree net as the leaf buffer of the nearest ungated flop, so that the
-# table is clocked with its logic.
+# Each table gets a leaf buffer of its own, of the same cell as the leaf
+# buffer nearest to it and driven from the same tree net, so that the table
+# is clocked with its logic.
 proc kfit_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -27,6 +27,7 @@ proc kfit_ungated {net} {
   return 0
 }
 
+# Leaf buffers of the clk tree, with their places.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -34,23 +35,32 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} continue
   set driver [kfit_driver $net]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  if {[dict exists $leaves [$driver getName]]} continue
   if {![kfit_ungated $net]} continue
-  lappend leaves [list $inst $driver]
+  lassign [$driver getLocation] x y
+  dict set leaves [$driver getName] [list $driver $x $y]
 }
+utl::info FLW 933 "[dict size $leaves] leaf buffers on ungated nets."
+
+proc kfit_nearest_leaf {leaves x y} {
+  set best ""
+  set distance 0
+  dict for {name item} $leaves {
+    lassign $item driver lx ly
+    set d [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $d < $distance} {
+      set best $driver
+      set distance $d
+    }
+  }
+  return $best
+}
+
 dict for {name root} $::kfit_table_clocks {
   set table [$block findInst $name]
   set pin [$table findITerm clk]
   lassign [$pin getAvgXY] found x y
-  set best ""
-  set distance 0
-  foreach pair $leaves {
-    lassign [[lindex $pair 0] getLocation] fx fy
-    set d [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$best eq "" || $d < $distance} {
-      set best [lindex $pair 1]
-      set distance $d
-    }
-  }
+  set best [kfit_nearest_leaf $leaves $x $y]
   if {$best eq ""} {
     utl::error FLW 931 "No clock tree leaf for $name."
   }
@@ -65,12 +75,17 @@ dict for {name root} $::kfit_table_clocks {
   $buffer setPlacementStatus PLACED
 }
 
+global_connect
+
 # REPAIR
 # Port budgets follow the built tree, so the constraints are read again now
 # that register clock arrivals exist.
 set ::clock_tree_built 1
 source $::env(KFIT_SDC_FUNC)
 estimate_parasitics -placement
+# The split clock gates share their enable, whose nets now reach up to 80
+# gates, so slew and load are repaired ahead of timing.
+repair_design_helper
 repair_timing_helper -setup
 # One hold repair ended with the pclk scan paths (300 ps uncertainty) still
 # 230 ps short (RSZ-0064), and a second round closed them, so repair runs

@@ -1,3 +1,9 @@
+# CLOCK GATES
+source $::env(KFIT_GATES_TCL)
+kfit_split_clock_gates $::env(KFIT_GATE_SINKS)
+global_connect
+
+# TABLES
 # The tree builder would give the tables a macro tree of their own, clocked
 # well ahead of the flops. Their clock pins are taken off the net here and
 # hung on the register tree after it is built (post_cts.tcl).
