@@ -47,7 +47,7 @@ FLOW_RTL = $(abspath $(FLOW_DESIGN_JSON)) \
 
 FLOW_SCRIPTS_FLOORPLAN = $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan_insert.tcl
 FLOW_SCRIPTS_PLACE = $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/set_rc.tcl
-FLOW_SCRIPTS_CTS = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/kfit_func.sdc $(FLOW_DIR)/set_rc.tcl
+FLOW_SCRIPTS_CTS = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/kfit_func.sdc $(FLOW_DIR)/set_rc.tcl
 
 # STAGES
 .PHONY: synth floorplan gplace place cts grt route eco final flow-check flow-check-faults
@@ -74,17 +74,17 @@ gplace: $(if $(FLOW_ONLY),,floorplan)
 	  | tee $(FLOW_OUT)/utilization.txt
 
 place: $(if $(FLOW_ONLY),,gplace)
-	$(FLOW_STAGE) place $(FLOW_RESULTS) $(FLOW_RESULTS)/3_place.odb "DESIGN PLACEMENT" \
+	$(FLOW_STAGE) place $(FLOW_RESULTS) $(FLOW_RESULTS)/3_place.odb "DESIGN PLACEMENT TIMING" \
 	  "$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_DIR)/post_place.tcl" -- \
 	  $(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts: $(if $(FLOW_ONLY),,place)
-	$(FLOW_STAGE) cts $(FLOW_RESULTS) $(FLOW_RESULTS)/4_cts.odb "DESIGN CLOCK_TREE" \
+	$(FLOW_STAGE) cts $(FLOW_RESULTS) $(FLOW_RESULTS)/4_cts.odb "DESIGN TIMING CLOCK_TREE" \
 	  "$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SCRIPTS_CTS)" -- \
 	  $(FLOW_MAKE) do-cts
 
 grt: $(if $(FLOW_ONLY),,cts)
-	$(FLOW_STAGE) grt $(FLOW_RESULTS) $(FLOW_RESULTS)/5_1_grt.odb "DESIGN ROUTING" \
+	$(FLOW_STAGE) grt $(FLOW_RESULTS) $(FLOW_RESULTS)/5_1_grt.odb "DESIGN TIMING ROUTING" \
 	  "$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_DIR)/set_rc.tcl" -- \
 	  $(FLOW_MAKE) $(FLOW_GRT_OVERRIDES) do-5_1_grt
 
@@ -101,7 +101,7 @@ FLOW_ECO ?= 1
 FLOW_ECO_STEPS = $(if $(filter 1,$(FLOW_ECO)),run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,do-6_1_fill do-6_1_fill.sdc)
 
 eco: $(if $(FLOW_ONLY),,route)
-	$(FLOW_STAGE) eco $(FLOW_RESULTS) $(FLOW_RESULTS)/6_1_fill.odb "DESIGN ROUTING" \
+	$(FLOW_STAGE) eco $(FLOW_RESULTS) $(FLOW_RESULTS)/6_1_fill.odb "DESIGN TIMING ROUTING" \
 	  "$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/kfit_func.sdc" -- \
 	  $(call FLOW_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) $(FLOW_ECO_STEPS)
 
@@ -128,3 +128,6 @@ flow-check-faults: $(if $(FLOW_ONLY),,gplace)
 	KFIT_ODB=$(FLOW_OUT)/placed.odb KFIT_BAD_ODB=$(FLOW_OUT)/turned_table.odb \
 	  openroad -exit -no_splash $(FLOW_FAULTS)/floorplan_turned_table/mutate.tcl
 	! python3 scripts/check_floorplan.py $(FLOW_OUT)/turned_table.odb $(FLOW_OUT)/scan_chains.txt
+	KFIT_ODB=$(FLOW_OUT)/placed.odb KFIT_BAD_ODB=$(FLOW_OUT)/tail_north.odb \
+	  openroad -exit -no_splash $(FLOW_FAULTS)/scan_tail_north/mutate.tcl
+	! python3 scripts/check_floorplan.py $(FLOW_OUT)/tail_north.odb $(FLOW_OUT)/scan_chains.txt

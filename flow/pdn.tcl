@@ -6,9 +6,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails and M5/M6 straps as in the kit's grid, then a mesh on M7 to M9 that
-# carries the current from the block pins on M9 down to the straps. At a
-# pitch of 21.6 um on M8 and M9 the drop was 2.5%, at 10.8 um 1.5%.
+# Rails and M5/M6 straps as in the kit's grid, then an M8 and M9 mesh that
+# carries the current from the block pins on M9 down to the straps. M6 and M8
+# both run east to west, so M7 straps join them. With those every 10.8 or
+# 21.6 um instead of 5.4 um, the estimated drop rose above 2%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
