@@ -1,3 +1,13 @@
+# SCAN OUTPUTS
+# Hold repair must be able to add delay ahead of the scan_out buffers, and
+# stops with RSZ-3009 on a load that it may not touch, so the buffers that
+# placement kept are released here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_out_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # CLOCK GATES
 source $::env(KFIT_GATES_TCL)
 kfit_split_clock_gates $::env(KFIT_GATE_SINKS)
