@@ -88,6 +88,12 @@ export POST_CTS_TCL = $(KFIT_FLOW)/post_cts.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# ECO
+# The routed database is judged on extracted parasitics, which have matched
+# sign-off's to 0.1 ps, so its repair aims at the specification's margins.
+export KFIT_ECO_SETUP_MARGIN = 30
+export KFIT_ECO_HOLD_MARGIN = 15
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(KFIT_FLOW)/set_rc.tcl
 

@@ -1,38 +1,76 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set block [ord::get_db_block]
 
-# CONSTRAINTS
-# The same reading as after the tree, so that port budgets follow it.
-set ::clock_tree_built 1
-source $::env(KFIT_SDC_FUNC)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+# SESSIONS
+# Extraction drops the router's patches from the database in memory, and a
+# database written after it fails sign-off on V1 enclosure and corner
+# spacing, so extraction runs in sessions of its own (eco_extract.tcl). The
+# repair and the detailed route get a session each as well, so that the
+# router does not carry the timing data and parasitics.
+if {![info exists ::env(KFIT_ECO_STEP)]} {
+  set flow_dir [file dirname [file normalize [info script]]]
+  proc kfit_session {script settings} {
+    foreach {name value} $settings {
+      set ::env($name) $value
+    }
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      [file join $::flow_dir $script] >@ stdout 2>@ stderr
+  }
 
-# PARASITICS
-# Extracted from the routed wires, the same for both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-
-# The repair runs only where the routed database misses setup or hold.
-set setup_met [expr {[sta::worst_slack_cmd max] >= 0.0}]
-set hold_met [expr {[sta::worst_slack_cmd min] >= 0.0}]
-if {$setup_met && $hold_met} {
-  utl::info FLW 941 "Setup and hold are met on the routed database, so nothing is repaired."
-  # Extraction drops the router's patches from the database in memory, so
-  # the routed database is handed on as a file. In r06 it was written from
-  # memory, and sign-off found V1 enclosure faults that stock blocks lack.
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  file delete $::env(RESULTS_DIR)/5_4_eco_repair.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  kfit_session eco_extract.tcl {KFIT_ECO_DB 5_route.odb KFIT_ECO_SDC 5_route.sdc
+    KFIT_ECO_SPEF 5_4_eco_before.spef}
+  kfit_session eco.tcl {KFIT_ECO_STEP repair}
+  if {[file exists $::env(RESULTS_DIR)/5_4_eco_repair.odb]} {
+    kfit_session eco.tcl {KFIT_ECO_STEP route}
+    kfit_session eco_extract.tcl {KFIT_ECO_DB 6_1_fill.odb KFIT_ECO_SDC 6_1_fill.sdc
+      KFIT_ECO_SPEF 5_4_eco_after.spef}
+  }
   exit
-} else {
-  # Every cell and its place, and every net's pins, before the repair, to
-  # find what changed.
+}
+
+# A net whose wire was reordered by extraction has lost its patches, and its
+# short end pieces go missing from the GDS, so such a database is never
+# written.
+proc kfit_check_unextracted {} {
+  set ordered 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isWireOrdered]} { incr ordered }
+  }
+  if {$ordered} {
+    utl::error FLW 946 "$ordered nets were reordered by extraction; the database is not written."
+  }
+}
+
+if {$::env(KFIT_ECO_STEP) eq "repair"} {
+  load_design 5_route.odb 5_route.sdc
+  set block [ord::get_db_block]
+
+  # CONSTRAINTS
+  # The same reading as after the tree, so that port budgets follow it.
+  set ::clock_tree_built 1
+  source $::env(KFIT_SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  }
+
+  # DECISION
+  # sta::worst_slack gives the SDC's unit (ps), the unit in which
+  # repair_timing reads the margins.
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack [sta::worst_slack -min]
+  utl::info FLW 942 [format "Setup slack %.2f against a margin of %s, hold slack %.2f against %s." \
+    $setup_slack $::env(KFIT_ECO_SETUP_MARGIN) $hold_slack $::env(KFIT_ECO_HOLD_MARGIN)]
+  if {$setup_slack >= $::env(KFIT_ECO_SETUP_MARGIN) && $hold_slack >= $::env(KFIT_ECO_HOLD_MARGIN)} {
+    utl::info FLW 941 "The routed database meets both margins, so nothing is repaired."
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    exit
+  }
+
+  # STATE BEFORE REPAIR
   proc kfit_net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -40,9 +78,12 @@ if {$setup_met && $hold_met} {
     }
     return [lsort $pins]
   }
-  set before {}
+  proc kfit_cell_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set cells_before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set cells_before [$inst getName] [kfit_cell_state $inst]
   }
   set pins_before {}
   foreach net [$block getNets] {
@@ -50,25 +91,52 @@ if {$setup_met && $hold_met} {
   }
 
   # REPAIR
-  # The resizer's edits reach the global router, which must hold routes for
-  # every net first; the nets it changes are then routed again incrementally.
+  # The global router takes its routes from the database's guides only when
+  # asked for them, and -start_incremental alone does not ask. Without them
+  # the resizer finds no route for the nets it rebuffers (RSZ-0074).
   remove_fillers
+  if {![grt::have_routes]} {
+    utl::error FLW 943 "5_route.odb holds no global routes."
+  }
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 20 -max_iterations 200 -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin $::env(KFIT_ECO_SETUP_MARGIN) \
+    -repair_tns 20 -max_iterations 200 -verbose
+  repair_timing -hold -setup_margin $::env(KFIT_ECO_SETUP_MARGIN) \
+    -hold_margin $::env(KFIT_ECO_HOLD_MARGIN) -verbose
+  utl::info FLW 946 [format "After repair, setup slack %.2f and hold slack %.2f." \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+
+  # LEGALIZATION
+  # Unchanged cells are locked, so that only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [kfit_cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
-  # Wires of every net on a new, resized or moved cell, and of every net whose
-  # pins changed, are removed, so that the router connects them afresh.
+  # CHANGED NETS
+  # Every net on a new, resized or moved cell, and every net whose pins
+  # changed, loses its wires, so that the router connects it afresh.
   set touched {}
+  set cells_changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [kfit_cell_state $inst]} {
+      continue
+    }
+    incr cells_changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -82,35 +150,83 @@ if {$setup_met && $hold_met} {
       dict set touched $name $net
     }
   }
-  utl::info FLW 940 "[dict size $touched] nets on changed cells are routed again."
+  utl::info FLW 940 "$cells_changed cells changed, [dict size $touched] nets are routed again."
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-
   global_route -end_incremental
 
-  # ROUTING
-  # A detailed route of the whole block takes about half an hour even for a
-  # few nets, so it runs only when the repair changed something.
-  if {[dict size $touched]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  }
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
+  # This session read no parasitics from an extraction of its own, so its
+  # database keeps the router's patches.
+  kfit_check_unextracted
+  write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
+  exit
 }
 
+# ROUTING
+load_design 5_4_eco_repair.odb 5_route.sdc
+set block [ord::get_db_block]
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# The router can stop with DRT-1231 on the pin of a net that kept its
+# wires, next to a changed cell. That net loses its wires as well, and the
+# route starts again.
+set route_log $::env(LOG_DIR)/5_4_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} break
+  set stuck {}
+  set log [open $route_log]
+  foreach line [split [read $log] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend stuck [$iterm getNet]
+      }
+    }
+  }
+  close $log
+  if {$attempt >= 3 || ![llength $stuck]} {
+    error $message
+  }
+  foreach net [lsort -unique $stuck] {
+    utl::info FLW 944 "[$net getName] loses its wires after DRT-1231."
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# FINISHING
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+if {![design_is_routed]} {
+  utl::error FLW 945 "The repaired database has unrouted nets."
+}
+kfit_check_unextracted
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# FIGURES
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-

@@ -101,8 +101,8 @@ FLOW_ECO ?= 1
 FLOW_ECO_STEPS = $(if $(filter 1,$(FLOW_ECO)),run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,do-6_1_fill do-6_1_fill.sdc)
 
 eco: $(if $(FLOW_ONLY),,route)
-	$(FLOW_STAGE) eco $(FLOW_RESULTS) $(FLOW_RESULTS)/6_1_fill.odb "DESIGN TIMING ROUTING" \
-	  "$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/kfit_func.sdc" -- \
+	$(FLOW_STAGE) eco $(FLOW_RESULTS) $(FLOW_RESULTS)/6_1_fill.odb "DESIGN TIMING ROUTING ECO" \
+	  "$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc" -- \
 	  $(call FLOW_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) $(FLOW_ECO_STEPS)
 
 final: $(if $(FLOW_ONLY),,eco)
