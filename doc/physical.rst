@@ -263,16 +263,22 @@ a chain.
   scan flop is a new instance that takes over D, CLK and QN and then the
   name. Any other sequential cell stops the flow.
 - After global placement, the flops of each clock (as the timer sees them,
-  through the clock gates) are ordered and cut into 7 chains on ``clk`` and
-  1 on ``pclk``. No chain mixes clocks, so no lockup latch is needed. The
-  flops behind one clock gate follow each other, the groups taken in the
-  order of their centres along a serpentine of 2.7 um bands and each group
-  along the same serpentine. A scan hop between two branches of the tree
-  needs hold buffers almost always, so we keep such hops few (44 of 20,731
-  with this order, against 8,120 with a plain serpentine).
+  through the clock gates) are cut into twice as many columns as the clock
+  has chains, each with the same number of flops. A chain runs north
+  through one column and back south through the next, so both its head and
+  its tail lie at the south edge, where ``scan_in`` and ``scan_out`` are.
+  Along a column the flops are taken in sections of 21.6 um, and within a
+  section the flops behind one clock gate follow each other, each group
+  along a serpentine of 2.7 um rows. A scan hop between two branches of the
+  tree needs hold buffers almost always, so such hops are kept few. On the
+  r06 placement this order has 666 of them, the earlier order by rows 44
+  (but with every tail in the north) and a plain serpentine 8,120.
 - SE goes to ``scan_en``, the head's SI to ``scan_in[n]``, and the tail's QN
   to the input of placeholder buffer ``n`` in ``u_scan_tail``, whose tie cell
-  is then removed. A chain never ends on a synchronizer's first stage: such
+  is then removed. After detailed placement each ``scan_out`` port gets a
+  buffer of its own beside its pin (``flow/post_place.tcl``), kept from
+  removal by later repair, since global placement buffers every other port
+  but not these. A chain never ends on a synchronizer's first stage: such
   a flop is moved away from the tail.
 - SDFH has only QN, so every stage inverts. The order of each chain, from
   ``scan_in`` to ``scan_out``, is written to ``scan_chains.txt`` in the
@@ -288,25 +294,82 @@ Clocking
 
 The ``clk`` tree drives flops, clock gates and tables. Clock wires are
 estimated on M5 (``set_wire_rc -clock -layer M5``) rather than at the
-platform's 51 ohm/um average, and the tree is routed from M4 up. Before
-the tree is built (``flow/pre_cts.tcl``) the tables' clock pins are taken
-off the net, so that the tree builder does not give them a macro tree of
-their own, clocked well ahead of the flops. Afterwards
-(``flow/post_cts.tcl``) each table gets a leaf buffer of its own, driven
-from the same tree net as the leaf buffer of the nearest ungated flop and
-placed in the table's pin channel.
+platform's 51 ohm/um average, and the tree is routed from M4 up.
+
+Synthesis gives one clock gate to each enable, 116 in all, and some drive
+over a thousand flops spread across 70 um (each pair bank 1,650). The tree
+below such a gate is deep, so its flops were clocked well after the gate's
+own pin. Before the tree is built (``flow/pre_cts.tcl``,
+``flow/clock_gates.tcl``) each gate is therefore copied once for each
+compact group of at most 20 of its flops, found by halving the group along
+its longer side, and every copy is placed at the centre of its group. The
+copies share the gate's clock, enable and test enable, so the logic is
+unchanged. This gives about 650 gates that each drive their flops directly.
+
+The tree builder puts the gates on a tree of their own and balances the
+gated flops against the ungated ones. The tables' clock pins are taken off
+the net before the tree is built, because the builder would give them a
+macro tree of their own, clocked well ahead of the flops. Afterwards
+(``flow/post_cts.tcl``) each table gets a leaf buffer of its own, of the
+same cell as the nearest leaf buffer of an ungated flop and driven from the
+same tree net, so the table's clock reaches ``clk`` through buffers only and
+arrives with its logic's. A leaf counts as ungated when its net reaches the
+clock port through buffers and inverters alone. In run r06 the hook took
+the nearest flop's leaf, which for the lane 0 seed table lay behind a lane's
+clock gate, and equivalence failed.
 
 We hold the built trees to two limits at SS, which ``scripts/clock_tree.tcl``
 checks on the final database with its extracted parasitics. The insertion
 delay of every register must stay under 400 ps, and the skew between any
 launching and capturing register must stay under 114 ps, a tenth of the
-``clk`` period, without the uncertainty that the timer adds. The same
-limits apply to ``pclk``. The script fails on a missed limit and on a
-report that it cannot read. On the floorplan database, whose clocks are
-not built yet, it reads 18.7 ns of insertion and fails.
+``clk`` period, without the uncertainty that the timer adds. The skew is the
+timer's worst setup pair, in which a clock gate's pin counts as a capturing
+register. The same limits apply to ``pclk``. The script fails on a missed
+limit and on a report that it cannot read. On the floorplan database, whose
+clocks are not built yet, it reads 18.7 ns of insertion and fails.
+
+The limits are not met. Trials on the r06 placement (run r07 record) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - insertion (ps)
+     - skew (ps)
+     - hold buffers
+   * - r06: stock tree, 116 gates
+     - 287 to 412
+     - 240
+     - 12,301
+   * - gates split to at most 24 flops
+     - 341 to 442
+     - 163
+     - 12,634
+   * - gates split and hung on the leaf level by script
+     - 314 to 628
+     - 286
+     - not counted
+   * - gates split, levels balanced, gate clusters of 20 within 40 um
+     - 328 to 438
+     - 179
+     - 21,763 (hold margin 25 ps)
+   * - gates split, levels balanced, register clusters of 30 within 60 um
+     - 326 to 448
+     - 184
+     - 21,839 (hold margin 25 ps)
+
+Splitting the gates cut the skew by a third, and the flow keeps it with the
+tree builder's own settings. The worst pair is now a flop that launches into
+a clock gate's enable, since the gate's pin is clocked ahead of its flops by
+the gate's own delay, and the tree takes six or seven levels of buffers at
+SS. Hanging the gates on leaf nets by script left their flops without a
+tree of their own, and a gate driving flops spread over its group took up
+to 300 ps. The hold buffers come mostly from short paths (a flop, an
+inverter and a flop in every delay line) and from the 300 ps uncertainty of
+``pclk``, not from the tree, so their count follows the hold margin.
 
 Timing repair runs after the tree at the slow and fast corners
-(``CORNERS = slow fast``), setup with a margin of 10 ps and hold with
+(``CORNERS = slow fast``), setup with a margin of 40 ps and hold with
 15 ps. ``pclk`` drives only the APB slave, its synchronizers and the chain
 7 flops.
 
@@ -369,17 +432,18 @@ Power grid
 
 For the static drop the tables count 2.0 mW per 256x32 and 0.8 mW per 64x28,
 11.6 mW in all, and the limit is 2% of the supply (14 mV at 0.7 V).
-``scripts/ir_drop.tcl`` estimates it at TT on a placed database, fed over
-the M9 pins, with the logic toggling at 10% of the core clock. On the
-database after the clock tree that gives 84 mW (37% of it in the clock
-tree, 28% in the flops), four times the plan's figure, since the logic came
-out twice as large and the tree is counted in full. With M8 and M9 at a
-pitch of 21.6 um and M7 at 10.8 um the worst drop was 17.5 mV (2.5%), at
-the seed tables, and 12 mV over the lanes' logic. Halving all three
-pitches brought it to 10.4 mV on VDD (1.5%) and 10.7 mV on VSS. Extra M6
-straps over the seed tables alone changed nothing (17.3 mV). M8 and M9
-carry no signals, and the denser M7 takes about a quarter of its tracks,
-where signals use 0.3%.
+``signoff`` judges it on the final netlist with the workload's activity.
+``scripts/ir_drop.tcl`` gives an earlier estimate at TT on a placed
+database, fed over the M9 pins, with the logic toggling at 10% of the core
+clock. On the r06 clock-tree database that is 83 mW, and the grid above
+drops 11.0 mV on VDD (1.58%) and 11.1 mV on VSS (1.59%).
+
+M6 and M8 both run east to west, so the mesh reaches the kit's straps only
+through M7, and pdngen stops (PDN-0179) when no M7 strap crosses them. We
+kept the M7 straps at 5.4 um, since on the same database the drop rose to
+15.9 mV on VDD (2.27%) with M7 at 10.8 um and to 20.0 mV (2.86%) at 21.6 um
+(grid study of run r07). The M7 straps take about a quarter of its tracks.
+M8 and M9 carry no signals.
 
 Hand-off views
 --------------
@@ -473,9 +537,13 @@ Flow and checks
 Every stage runs at 8 threads pinned to CPUs 7 to 14 (``FLOW_CORES``,
 ``FLOW_CPUS``) and keeps the database of each step. Detailed routing and the
 ECO stage run at 10 threads on CPUs 5 to 14 (``FLOW_ROUTE_CORES``,
-``FLOW_ROUTE_CPUS``). At 14 threads the router of run r06 grew to 46 GB in
-its second iteration and the kernel stopped it, because the machine has
-48 GB. ``flow/stage.sh`` runs a
+``FLOW_ROUTE_CPUS``). The router's memory follows the routed data rather
+than its threads: on the r06 database it held 12.2, 24.7 and 29.8 GB at 10,
+20 and 30% of its first pass with 4 threads, and 14.5, 27.1 and 31.9 GB with
+10. The route of r07 grew to 48.9 GB, more than this 48 GB machine holds,
+and finished on a swap file (run r07 record). ``scripts/route_memory.sh``
+therefore stops the stage before the router when memory and swap together
+hold less than 56 GB (``FLOW_ROUTE_MEMORY_GB``). ``flow/stage.sh`` runs a
 stage only when the content of its inputs has changed since its last
 successful run: the previous stage's database, the stage's own scripts, the
 ``DESIGN`` section and the stage's own section of ``flow/config.mk``, and

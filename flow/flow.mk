@@ -31,10 +31,13 @@ FLOW_MAKE_WITH = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
 FLOW_MAKE = $(call FLOW_MAKE_WITH,$(FLOW_CPUS),$(FLOW_CORES))
 
 # Detailed routing is the longest stage and runs alone, so it gets more
-# threads. At 14 threads the router reached 46 GB in its second iteration
-# and was stopped by the kernel (48 GB machine), so it runs at 10.
+# threads. Its memory follows the routed data, not the threads: 12.2, 24.7
+# and 29.8 GB at 10, 20 and 30% of the first pass with 4 threads, against
+# 14.5, 27.1 and 31.9 GB with 10. The whole route of r07 peaked at 49 GB,
+# so the stage checks for 56 GB of memory and swap before it starts.
 FLOW_ROUTE_CORES ?= 10
 FLOW_ROUTE_CPUS ?= 5-14
+FLOW_ROUTE_MEMORY_GB ?= 56
 
 # Setup repair at global route works on the worst tenth of the endpoints, which
 # sets the WNS, and leaves the rest to the repair on the routed database.
@@ -89,6 +92,7 @@ grt: $(if $(FLOW_ONLY),,cts)
 	  $(FLOW_MAKE) $(FLOW_GRT_OVERRIDES) do-5_1_grt
 
 route: $(if $(FLOW_ONLY),,grt)
+	test -f $(FLOW_RESULTS)/.route.sha256 || scripts/route_memory.sh $(FLOW_ROUTE_MEMORY_GB)
 	$(FLOW_STAGE) route $(FLOW_RESULTS) $(FLOW_RESULTS)/5_route.odb "DESIGN ROUTING" \
 	  "$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc" -- \
 	  $(call FLOW_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) \
