@@ -227,10 +227,148 @@ frozen design, so that the ECO can resize and swap cells in place.
   stage, 30 ps. The SLVT cells that the update keeps (all but flops and
   latches) are free for the ECO's repair.
 - Area: the outline is sized for 56% utilization, so 44% of the core is
-  whitespace for resized and added cells. The update bans SLVT flops, and
-  the flops are LVT from synthesis on, so no flop is swapped.
+  whitespace for resized and added cells. The flops are LVT from synthesis
+  on, but timing repair swaps some to SLVT (27 scan flops in r06's final
+  database), and the ECO must swap those back.
 - Hold: the frozen design closes hold at FF with a margin of 15 ps, which
   more wire capacitance only helps.
 
-These are targets. Run r06 closes setup at sign-off with 18 ps and hold at
-FF with 6 ps, so the 30 ps setup margin is not yet held.
+These are targets. Run r06 closed setup at sign-off with 18 ps and hold at
+FF with 6 ps, on a netlist that failed equivalence.
+
+An integrated clock gate counts as a latch under the update's ban. Each of
+the kit's ICG cells holds its enable in a level-sensitive latch, and their
+Liberty declares them with ``latch_posedge_precontrol`` and a state table.
+The SLVT gates are therefore banned with the SLVT flops and latches. The
+design's gates are the RTL's ``ICGx1_ASAP7_75t_R`` (RVT) and their copies,
+so the ban hits none of them, and the ECO must not swap one to SLVT.
+
+RTL freeze and size
+-------------------
+
+The RTL was frozen on 2026-12-24 at commit ``03d7c0e`` (carry-save
+multiplier, ``LANES`` = 2), the RTL of run r06, and the outline with it.
+Two changes have been made since, each for a stated reason and followed by
+the bench, coverage and mutants: ``d754e9c`` copies the multiplier's
+reduction rows element by element, because Icarus could not compile the
+array copy (no change of logic), and ``8233a34`` keeps ``tbl_sel`` binary
+with ``fsm_encoding = "none"``, because synthesis and sign-off's RTL
+comparison recoded it differently (no change of behaviour).
+
+The synthesized netlist of run r06 holds 137,582 standard cells with
+18,624 um2 of cell area, and the seven SRAMs add 1,870 um2 (Liberty areas at
+SS). This measured count is the size of release 1.0, against the plan's
+estimate of about 50,000 cells.
+
+``scripts/cells_by_unit.py`` counts the cells of the flat netlist by unit.
+Flops keep their RTL names, but 116,285 other cells have names that synthesis
+generated. Such a cell is counted with the unit whose registers, clock gates
+or SRAMs it feeds, or, if it feeds several units, with the unit whose
+registers drive it. Only 35 cells fit neither rule. Logic between two units is
+counted with the receiving one, so each lane's slot read multiplexer (1,265
+cells) falls to the tail and the generator's reads of the pair table (11,479
+cells) to the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+     - flops
+   * - fit lane 0
+     - 35,815
+     - 5,092
+     - 5,495
+   * - fit lane 1
+     - 35,839
+     - 5,089
+     - 5,466
+   * - combination generator
+     - 35,139
+     - 3,968
+     - 2,523
+   * - pair stage
+     - 14,925
+     - 2,071
+     - 3,880
+   * - sorter
+     - 8,080
+     - 1,079
+     - 1,116
+   * - event buffer
+     - 4,858
+     - 913
+     - 2,035
+   * - register file
+     - 2,549
+     - 367
+     - 593
+   * - sequencer
+     - 296
+     - 39
+     - 61
+   * - reset synchronizers, scan tail, shared
+     - 81
+     - 7
+     - 4
+
+Within a lane the tail takes 17,920 cells (2,367 um2). Its eight multipliers
+account for 14,572 of them (1,884 um2) and the slot read multiplexer for
+1,265. The recursion loop takes 15,847 cells and the slot store 1,874. A third
+of the cell area is flops (21,173, 6,174 um2), and 7,115 of the 15,131
+inverters sit between two flops.
+
+Area recovery is the first job after release 1.0, with its own outline and
+bit-exact against the bench. The measures below keep the function and the
+schedule. Each is estimated on the r06 netlist after the ones above it, so
+no cell is counted twice. Together they remove about 28,600 cells and
+3,230 um2, 17% of the cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - cells
+     - area (um2)
+     - estimate
+   * - one tail for both lanes
+     - 16,600
+     - 2,190
+     - lane 1 tail (18,005 cells, 2,374 um2) less its slot read multiplexer,
+       which stays with the lane, and about 150 cells for the select ahead
+       of the shared tail
+   * - one list
+     - 3,400
+     - 425
+     - lane 1 list (1,546 cells, 216 um2) and the merge network without
+       the 304 flops of the held result and their load enables
+   * - folded squarers
+     - 1,600
+     - 210
+     - the five squares left, synthesized alone in both forms, 23% to 24%
+       smaller when folded
+   * - Booth products
+     - 0
+     - 0
+     - not counted (below)
+   * - carry-save registers no wider than the kept product
+     - 400
+     - 115
+     - 424 sum and carry flops below the lowest kept product bit in 25
+       multipliers, each group replaced by one carry flop
+   * - delay lines of alternating polarity
+     - 6,600
+     - 290
+     - inverters driven by a flop whose only loads are flop inputs, 6,642
+       once the second tail and list are gone
+
+The squarer and Booth figures come from synthesizing each multiplier of the
+design alone, at its widths and kept product bits, with the flow's synthesis
+settings, from trial RTL that is not kept. A radix-4 Booth version in the
+same 3:2 tree came out 0 to 14% larger than the present array at every
+width, because its select logic maps to AO cells that cost more than the
+adder rows it saves. Synthesized alone, the multipliers are about 10% larger
+than in the flat netlist, so only the relative savings carry over. The flow
+also maps every full adder as two XNOR2 and a MAJ (about 0.45 um2) where
+FAx1 takes 0.204 um2, which may recover more than any measure above.

@@ -20,6 +20,9 @@ figure that the run did not reach.
 | r06 | clock tree with repair | -0.012 | -0.012 | +0.014 | - | - | - | [r06](r06_carry_save_to_gds.rst) |
 | r06 | global route with repair | +0.008 | 0 | +0.014 | 0 | - | 24,756 (with tables) | [r06](r06_carry_save_to_gds.rst) |
 | r06 | detailed route, GDS, sign-off (extracted) | +0.018 | 0 | +0.006 | 0 | 0 router; drc 32,025 markers in 6 rules | 24,756 (with tables) | [r06](r06_carry_save_to_gds.rst) |
+| r07 | detailed placement, 55.93% | +0.008 | 0 | - | - | - | 20,225 (global placement) | [r07](r07_closure.rst) |
+| r07 | clock tree with repair, 648 gates, 13,047 hold buffers | -0.021 | -0.042 | +0.014 | - | - | - | [r07](r07_closure.rst) |
+| r07 | global route with repair | +0.011 | 0 | +0.015 | 0 | - | 25,377 (with tables) | [r07](r07_closure.rst) |
 
 Runs r01 to r05 are of 2026-12-23 and r06 of 2026-12-24, all on the RTL
 at two lanes; r06 and later have the carry-save multiplier. The bench figures of
