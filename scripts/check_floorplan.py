@@ -105,7 +105,9 @@ foreach inst [$block getInsts] {
   }
 }
 # Next link of a chain from a net: a scan input, or the chain's scan_out
-# buffer, reached directly or through hold buffers (routed database).
+# buffer, reached directly or through hold buffers (routed database). The
+# 300 ps hold uncertainty of pclk put more than eight on a link of chain 7
+# in r07.
 proc next_link {net depth} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -113,7 +115,7 @@ proc next_link {net depth} {
     if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
     if {[string match u_scan_tail.* [$inst getName]]} { return [list tail $inst] }
   }
-  if {$depth >= 8} { return {} }
+  if {$depth >= 64} { return {} }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
     set inst [$iterm getInst]
