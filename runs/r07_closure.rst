@@ -148,3 +148,129 @@ spread took up to 300 ps more. The hold buffers follow the hold margin, not
 the tree: most come from delay lines (flop, inverter, flop) and from the
 300 ps uncertainty of ``pclk``. r07 takes e1's structure with groups of at
 most 20 flops and the hold margin of 15 ps.
+
+Flow figures
+------------
+
+All stages ran from an empty build folder with the committed scripts;
+placement and the clock tree stage ran twice (below), global routing and
+detailed routing once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - global placement
+     - 55.93% (cells 20,225 um2, tables 1,931 um2), 139,147 cells
+   * - detailed placement with setup repair
+     - WNS +7.6 ps
+   * - clock tree with repair
+     - 648 clock gates, WNS -20.8 ps, TNS -41.6 ps, hold +13.8 ps, 13,047
+       hold buffers; tree 342 to 450 ps, skew 158.7 ps
+   * - global route with repair
+     - WNS +10.7 ps, TNS 0, hold +14.8 ps, no overflow, 18.35% of the
+       resources, 842 mm
+   * - detailed route (10 threads)
+     - 35,864 violations after the first pass, 0 after the seventh;
+       2 h 21 min; peak 48.9 GB, with 1.1 GB on the swap file
+   * - routed database, extracted (``flow/eco_extract.tcl``)
+     - SS setup +51.6 ps, hold +19.7 ps; FF setup +326.7 ps, hold +7.3 ps
+   * - final report
+     - setup +51.6 ps, hold +6.6 ps, 158,317 cells, 23,446 um2, 64.06%
+
+The first clock tree stage stopped in hold repair with::
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin '_242079_/Y'.
+
+``_242079_`` is the AND gate of ``scan_out``, whose only load was the new
+``scan_out`` buffer, kept do-not-touch. The buffers are now released before
+the tree. The first placement stage ran with a hold margin of 25 ps, and the
+stage ran again when the margin went back to 15 ps.
+
+Detailed routing and memory
+---------------------------
+
+The route held 47.7 GB at the end of its second pass, against 47.1 GB in
+r06, and went on to 48.9 GB on this 48 GB machine, where a swap file of
+32 GB, made by hand for this run, took 1.1 GB. Two trial routes of the r06
+database show that the memory follows the routed data, not the thread
+count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first pass
+     - 4 threads
+     - 10 threads, r06
+     - 10 threads, two malloc arenas
+   * - 10%
+     - 12.2 GB
+     - 14.5 GB
+     - 13.4 GB
+   * - 20%
+     - 24.7 GB
+     - 27.1 GB
+     - -
+   * - 30%
+     - 29.8 GB
+     - 31.9 GB
+     - -
+
+So no thread count brings the route within 48 GB without swap. The route
+stage now checks memory and swap for 56 GB before it starts
+(``scripts/route_memory.sh``), and the documents state the need.
+
+ECO stage
+---------
+
+The extracted routed database meets the specification's 30 ps of setup at
+SS (+51.6 ps) but not its 15 ps of hold at FF (+7.3 ps)::
+
+    [INFO FLW-0942] Setup slack 51.61 against a margin of 30, hold slack 7.30 against 15.
+
+The repair branch would then reroute on the whole die, which took over
+14 GB in its first minutes on the r06 trial and has not yet been run to its
+end. For time, the database went on unrepaired (``make final FLOW_ECO=0``),
+so the hold margin of 15 ps at FF is not held in r07. The guard against a
+database written after extraction (FLW-0946) reads 0 reordered nets on
+5_route.odb and 149,692 on r06's 6_1_fill.odb.
+
+Sign-off
+--------
+
+``signoff run signoff/kfit.toml -j 14 --record`` on the final database, with
+our own checks beside it (``make -k signoff-run four-state scan-shift
+clock-tree slvt-share final-floorplan``), 27 minutes::
+
+    SIGNOFF FAIL kfit (not signed off): 19 passed; failed: gatesim, equiv, rtl,
+    routing, power, ir, drc, lvs, electrical; ...
+
+Every failure but one is a stale pending row of r06, for example::
+
+    FAIL  rtl          6 of 8 items passed, 788 s
+            fail pending/registers: nothing fails under the pending row kfit:rtl:registers: remove the row
+
+so equivalence, the RTL comparison, the gate-level bench, power, IR drop,
+routing rules, DRC, LVS and the port buffers now pass, and those rows are
+removed. The one new failure is slew::
+
+    fail slew/func/SS: 54 pins over; worst u_lane[1].u_fit.u_slots.g_entry[13].u_gate.u_icg/ENA 0.3527 ns (at most 0.32)
+
+It lies on the enable nets of the split clock gates, and stands in
+``signoff/pending``. Figures: setup +51.6 ps at SS, hold +7.3 ps at FF and
++19.7 ps at SS, shift setup +3.27 ns, power 60.7 mW on the workload, IR drop
+1.59% (11.1 mV), 604 mm of signal wire, 0 router violations, 0 deck markers
+beyond the 16 rules that stock blocks break (75,024 there).
+
+Our own checks: scan shift PASS (8 chains), four-state PASS, SLVT 4.0%
+PASS, clock tree FAIL (insertion 300.9 to 404.2 ps, skew 152.0 ps), and
+``check_floorplan.py --final`` FAIL on chain 7, whose walk stopped at a link
+of more than eight hold buffers (72 of 88 flops; the scan shift simulation
+saw all 88). With the walk deepened to 64 buffers the check passes on the
+same database.
+
+Open after r07: the enable slew of the split gates, the clock tree limits,
+the hold margin of 15 ps at FF (the ECO repair's reroute), and the route's
+memory on a machine without swap.

@@ -23,8 +23,9 @@ figure that the run did not reach.
 | r07 | detailed placement, 55.93% | +0.008 | 0 | - | - | - | 20,225 (global placement) | [r07](r07_closure.rst) |
 | r07 | clock tree with repair, 648 gates, 13,047 hold buffers | -0.021 | -0.042 | +0.014 | - | - | - | [r07](r07_closure.rst) |
 | r07 | global route with repair | +0.011 | 0 | +0.015 | 0 | - | 25,377 (with tables) | [r07](r07_closure.rst) |
+| r07 | detailed route 0 violations (2 h 21 min, 48.9 GB), GDS, sign-off (extracted) | +0.052 | 0 | +0.007 | 0 | 0 router; drc 0 beyond stock rules | 23,287 cells, 1,931 tables | [r07](r07_closure.rst) |
 
-Runs r01 to r05 are of 2026-12-23 and r06 of 2026-12-24, all on the RTL
+Runs r01 to r05 are of 2026-12-23 and r06 and r07 of 2026-12-24, all on the RTL
 at two lanes; r06 and later have the carry-save multiplier. The bench figures of
 the same RTL (`signoff run --only bench`, every run passing) are 56 triplets
 a window, a latency of 252 cycles and 2 lanes.
