@@ -85,8 +85,7 @@ The run records are in `runs/` (`runs/r07_closure.rst` for r07), and
   was deepened after the run and passes on the same database.
 - The kit-update ECO: the update is applied by script (`make kit-update`,
   `make kit-check`, `make banned-count`), the ECO itself is not started.
-- CI took 35 minutes at the last landing; it now runs the bench beside
-  the flow (`make -j3 ci`), still over the 20-minute aim.
+- CI took 35 minutes at the last landing, over the 20-minute aim.
 
 ## Layout of the repository
 
@@ -111,7 +110,7 @@ Python 3 with pytest, and `signoff`, the project's sign-off command, which
 the checks below need.
 
 ```
-make -j3 ci        # the test command: model tests, bench, coverage and mutants, four-state run,
+make ci            # the test command: model tests, bench, coverage and mutants, four-state run,
                    # flow through global placement, its checks, and signoff --early
 make gplace        # synthesis, floorplan, scan insertion, global placement
 make place         # detailed placement
