@@ -274,3 +274,14 @@ same database.
 Open after r07: the enable slew of the split gates, the clock tree limits,
 the hold margin of 15 ps at FF (the ECO repair's reroute), and the route's
 memory on a machine without swap.
+
+With the pending list brought up to date, ``signoff run --only
+electrical,equiv,rtl,lvs`` on the same database gave::
+
+    PASS  equiv        6 of 6 items passed, 103 s
+    PASS  rtl          6 of 6 items passed, 220 s
+    PASS  lvs          7 of 7 items passed, 281 s
+    OPEN  electrical   11 of 13 items passed, 392 s
+
+A whole run was not repeated, so the verdict of a full run with this
+pending list (expected SIGNOFF OPEN) is not on record.
