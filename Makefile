@@ -7,7 +7,7 @@ SIGNOFF_ARGS ?=
 
 include flow/flow.mk
 
-.PHONY: all ci model-test vectors bench-check early floorplan-check four-state signoff signoff-run \
+.PHONY: all ci model-test vectors bench-check early floorplan-check four-state signoff signoff-run signoff-eco-run eco-checks \
   clock-tree slvt-share final-floorplan scan-shift scan-shift-fault views picture picture-routed clean
 
 all: final
@@ -40,11 +40,23 @@ ci: model-test bench-check four-state flow-check early
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 OWN_CHECKS = four-state scan-shift clock-tree slvt-share final-floorplan
 
-signoff: final
-	$(MAKE) -k signoff-run $(OWN_CHECKS)
+signoff: final eco
+	$(MAKE) -k signoff-run signoff-eco-run $(OWN_CHECKS) eco-checks
 
 signoff-run:
 	signoff run signoff/kfit.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+# THE KIT-UPDATE ECO
+ECO_ODB = $(ECO_RESULTS)/6_final.odb
+ECO_CHECKS = scan-shift clock-tree slvt-share final-floorplan
+
+signoff-eco-run:
+	signoff run signoff/kfit_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+eco-checks:
+	$(MAKE) -k $(ECO_CHECKS) FINAL_ODB=$(ECO_ODB) KFIT_SCAN_BUILD=build/scan_shift/eco
+	$(MAKE) banned-count BANNED_ODB=$(ECO_ODB)
+	$(MAKE) frozen-check FROZEN_ODB=$(ECO_ODB)
 
 # SCAN SHIFT
 SCAN_CPUS ?= 0-3
@@ -64,7 +76,7 @@ scan-shift-fault:
 	grep -qx "SCAN-SHIFT FAIL: chains 3" $(SCAN_FAULT)/run/result.txt
 
 clock-tree:
-	KFIT_ODB=$(FINAL_ODB) KFIT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	KFIT_ODB=$(FINAL_ODB) KFIT_SPEF=$(FINAL_ODB:.odb=.spef) \
 	  openroad -exit -no_splash scripts/clock_tree.tcl
 
 slvt-share:
@@ -129,3 +141,27 @@ banned-count-fault: kit-update
 	  taskset -c $(BANNED_CPUS) openroad -exit -no_splash tests/cases/banned_cell/mutate.tcl
 	set -o pipefail; ! KFIT_ODB=$(BANNED_FAULT)/banned.odb $(BANNED_COUNT) | tee $(BANNED_FAULT)/count.log
 	grep -Eq "^ +ICGx1_ASAP7_75t_SL +1 +slvt_sequential$$" $(BANNED_FAULT)/count.log
+
+# FROZEN MACROS AND GRID
+# The ECO must keep every macro's place and every supply shape of its start.
+FROZEN_START ?= $(ECO_RESULTS)/5_0_start.odb
+FROZEN_ODB ?= $(ECO_RESULTS)/6_final.odb
+FROZEN_FAULT = build/frozen_fault
+FROZEN_CHECK = taskset -c $(BANNED_CPUS) openroad -exit -no_splash scripts/check_frozen.tcl
+
+.PHONY: frozen-check frozen-check-fault
+
+frozen-check:
+	KFIT_START=$(FROZEN_START) KFIT_ODB=$(FROZEN_ODB) $(FROZEN_CHECK)
+
+# The check must fail on a copy without one M6 strap piece, and on one with a table moved.
+frozen-check-fault:
+	mkdir -p $(FROZEN_FAULT)
+	KFIT_ODB=$(FROZEN_ODB) KFIT_BAD_ODB=$(FROZEN_FAULT)/grid.odb \
+	  taskset -c $(BANNED_CPUS) openroad -exit -no_splash tests/cases/frozen_grid_changed/mutate.tcl
+	set -o pipefail; ! KFIT_START=$(FROZEN_START) KFIT_ODB=$(FROZEN_FAULT)/grid.odb $(FROZEN_CHECK) | tee $(FROZEN_FAULT)/grid.log
+	grep -qx "supply shape: 1 of the start missing, 0 new" $(FROZEN_FAULT)/grid.log
+	KFIT_ODB=$(FROZEN_ODB) KFIT_BAD_ODB=$(FROZEN_FAULT)/macro.odb \
+	  taskset -c $(BANNED_CPUS) openroad -exit -no_splash tests/cases/frozen_macro_moved/mutate.tcl
+	set -o pipefail; ! KFIT_START=$(FROZEN_START) KFIT_ODB=$(FROZEN_FAULT)/macro.odb $(FROZEN_CHECK) | tee $(FROZEN_FAULT)/macro.log
+	grep -qx "macro: 1 of the start missing, 1 new" $(FROZEN_FAULT)/macro.log

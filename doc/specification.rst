@@ -243,6 +243,22 @@ The SLVT gates are therefore banned with the SLVT flops and latches. The
 design's gates are the RTL's ``ICGx1_ASAP7_75t_R`` (RVT) and their copies,
 so the ban hits none of them, and the ECO must not swap one to SLVT.
 
+We read "AOI and OAI cells with three-input stacks" as the cells with an
+input group of three, whose AND or OR of three inputs is a series stack of
+three transistors in one network (AOI31, AOI33, AOI311, OAI33, OAI331 and
+the like, 80 masters). A wider reading would count any series stack of
+three, which the second network of AOI211, AOI221 and their OAI twins also
+has, and by the same measure NAND3 and NOR3, which the rule does not name.
+We keep the narrow reading for two reasons. The rule names only AOI and OAI
+cells, so it is about the gate's input groups and not about stack depth in
+general. And the ECO must swap each banned cell for an allowed cell of the
+same function, which exists for every cell that the narrow reading bans but
+for no AOI211 or AOI221, so the wider reading could not be met without
+changing the logic. Every master of the narrow class is an xp33, xp5 or
+xp67 cell, which the frozen flow keeps out as DONT_USE, so the frozen
+database holds none of them. It holds 212
+AOI211 and AOI221 cells (run r06), which the wider reading would ban.
+
 RTL freeze and size
 -------------------
 

@@ -93,6 +93,7 @@ export MAX_ROUTING_LAYER = M7
 # sign-off's to 0.1 ps, so its repair aims at the specification's margins.
 export KFIT_ECO_SETUP_MARGIN = 30
 export KFIT_ECO_HOLD_MARGIN = 15
+export KFIT_ECO_SLEW_MARGIN = 10
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(KFIT_FLOW)/set_rc.tcl

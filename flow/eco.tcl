@@ -62,9 +62,13 @@ if {$::env(KFIT_ECO_STEP) eq "repair"} {
   # repair_timing reads the margins.
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
   utl::info FLW 942 [format "Setup slack %.2f against a margin of %s, hold slack %.2f against %s." \
     $setup_slack $::env(KFIT_ECO_SETUP_MARGIN) $hold_slack $::env(KFIT_ECO_HOLD_MARGIN)]
-  if {$setup_slack >= $::env(KFIT_ECO_SETUP_MARGIN) && $hold_slack >= $::env(KFIT_ECO_HOLD_MARGIN)} {
+  utl::info FLW 947 "$slew_misses slew and $cap_misses capacitance limits are missed on the routed wires."
+  if {$setup_slack >= $::env(KFIT_ECO_SETUP_MARGIN) && $hold_slack >= $::env(KFIT_ECO_HOLD_MARGIN)
+      && $slew_misses == 0 && $cap_misses == 0} {
     utl::info FLW 941 "The routed database meets both margins, so nothing is repaired."
     file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
     exit
@@ -99,6 +103,12 @@ if {$::env(KFIT_ECO_STEP) eq "repair"} {
     utl::error FLW 943 "5_route.odb holds no global routes."
   }
   global_route -start_incremental
+
+  # The enables of the split clock gates reach up to 80 gates, and their
+  # routed wires miss the slew limit that the estimate after the tree met.
+  # The margin keeps the new buffers clear of the limit on their own wires.
+  repair_design -slew_margin $::env(KFIT_ECO_SLEW_MARGIN) -cap_margin $::env(KFIT_ECO_SLEW_MARGIN) -verbose
+  utl::info FLW 948 "After repair_design, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance limits are missed."
   repair_timing -setup -setup_margin $::env(KFIT_ECO_SETUP_MARGIN) \
     -repair_tns 20 -max_iterations 200 -verbose
   repair_timing -hold -setup_margin $::env(KFIT_ECO_SETUP_MARGIN) \

@@ -53,7 +53,7 @@ FLOW_SCRIPTS_PLACE = $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR
 FLOW_SCRIPTS_CTS = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/kfit_func.sdc $(FLOW_DIR)/set_rc.tcl
 
 # STAGES
-.PHONY: synth floorplan gplace place cts grt route eco final flow-check flow-check-faults
+.PHONY: synth floorplan gplace place cts grt route repair final eco-swap eco-repair eco flow-check flow-check-faults
 
 synth:
 	$(FLOW_STAGE) synth $(FLOW_RESULTS) $(FLOW_RESULTS)/1_synth.odb "DESIGN SYNTHESIS" \
@@ -104,18 +104,61 @@ route: $(if $(FLOW_ONLY),,grt)
 FLOW_ECO ?= 1
 FLOW_ECO_STEPS = $(if $(filter 1,$(FLOW_ECO)),run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,do-6_1_fill do-6_1_fill.sdc)
 
-eco: $(if $(FLOW_ONLY),,route)
+repair: $(if $(FLOW_ONLY),,route)
 	$(FLOW_STAGE) eco $(FLOW_RESULTS) $(FLOW_RESULTS)/6_1_fill.odb "DESIGN TIMING ROUTING ECO" \
 	  "$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc" -- \
 	  $(call FLOW_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) $(FLOW_ECO_STEPS)
 
-final: $(if $(FLOW_ONLY),,eco)
+final: $(if $(FLOW_ONLY),,repair)
 	$(FLOW_STAGE) final $(FLOW_RESULTS) $(FLOW_RESULTS)/6_final.gds "DESIGN FINISHING" \
 	  "$(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_DIR)/set_rc.tcl" -- \
 	  $(FLOW_MAKE) do-6_final.sdc do-6_report do-gds
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_OUT)/
 	KFIT_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash scripts/utilization.tcl \
 	  | tee $(FLOW_OUT)/utilization_final.txt
+
+# KIT-UPDATE ECO
+# It starts from the frozen, signed-off database as it is, never from the
+# RTL, and runs the frozen flow's repair and finishing steps on the updated
+# kit: its layer RC, its extraction rules and its banned cells as DONT_USE.
+# The update spends the setup margin that the frozen design kept for it, so
+# setup is repaired only below 10 ps.
+ECO_VARIANT = eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/kfit/$(ECO_VARIANT)
+ECO_OUT := $(FLOW_WORK)/$(ECO_VARIANT)
+ECO_KIT = $(abspath $(KIT_BUILD))
+ECO_INPUTS = $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/dont_use.txt $(ECO_KIT)/set_rc.tcl $(ECO_KIT)/rcx_patterns.rules
+ECO_MAKE_WITH = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  KFIT_DESIGN_JSON=$(abspath $(FLOW_DESIGN_JSON)) WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(2) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE) $$(grep -v '^\#' $(ECO_KIT)/dont_use.txt | tr '\n' ' ')" \
+  LAYER_PARASITICS_FILE=$(ECO_KIT)/set_rc.tcl PRE_FINAL_REPORT_TCL=$(ECO_KIT)/set_rc.tcl \
+  RCX_RULES=$(ECO_KIT)/rcx_patterns.rules KFIT_BANNED=$(ECO_KIT)/banned_cells.txt \
+  KFIT_FROZEN_DB=$(FLOW_RESULTS)/6_final.odb KFIT_FROZEN_SDC=$(FLOW_RESULTS)/6_final.sdc \
+  KFIT_ECO_SETUP_MARGIN=10
+ECO_MAKE = $(call ECO_MAKE_WITH,$(FLOW_CPUS),$(FLOW_CORES))
+
+eco-swap: $(if $(FLOW_ONLY),,final) kit-check
+	$(FLOW_STAGE) eco-swap $(ECO_RESULTS) $(ECO_RESULTS)/5_route.odb "DESIGN" \
+	  "$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_DIR)/kit_swap.tcl $(ECO_INPUTS)" -- \
+	  $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/kit_swap.tcl RUN_LOG_NAME_STEM=5_0_kit_swap
+
+eco-repair: $(if $(FLOW_ONLY),,eco-swap)
+	$(FLOW_STAGE) eco $(ECO_RESULTS) $(ECO_RESULTS)/6_1_fill.odb "DESIGN TIMING ROUTING ECO" \
+	  "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc $(ECO_INPUTS)" -- \
+	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) \
+	  run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+eco: $(if $(FLOW_ONLY),,eco-repair)
+	$(FLOW_STAGE) final $(ECO_RESULTS) $(ECO_RESULTS)/6_final.gds "DESIGN FINISHING" \
+	  "$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_INPUTS)" -- \
+	  $(ECO_MAKE) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(ECO_OUT)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/
+	KFIT_ODB=$(ECO_RESULTS)/6_final.odb openroad -exit -no_splash scripts/utilization.tcl \
+	  | tee $(ECO_OUT)/utilization_final.txt
+	set -o pipefail; KFIT_ODB=$(ECO_RESULTS)/6_final.odb $(BANNED_COUNT) | tee $(ECO_OUT)/banned_cells.txt
 
 # CHECKS
 FLOW_PLACED_CHECK = openroad -exit -no_splash -threads $(FLOW_CORES) scripts/check_placed.tcl

@@ -1,0 +1,124 @@
+include = "signoff/kfit.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+results = "build/flow/results/asap7/kfit/eco"
+frozen = "build/flow/results/asap7/kfit/base"
+stage = "6_final"
+kit = "build/kit"
+
+# The ECO changes no logic, so its netlist is compared with the frozen
+# design's synthesized one.
+[files]
+synth = "$frozen/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/$stage.gds"
+
+# CORNERS ON THE UPDATED KIT
+# The update changes wire capacitance only, so the Liberty views stay the
+# kit's and each corner takes the updated extraction rules.
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "$kit/rcx_patterns.rules"
+
+# FROZEN DATABASE
+# The start is the frozen database as the ECO copied it. The grid below M8
+# shares its layers with signal wires, so it and the macro places are held
+# by the own check in scripts/check_frozen.tcl (make frozen-check).
+[frozen]
+start = "$results/5_0_start.odb"
+keep = ["outline", "ports", "pins", "pin_order", "logic", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the kit-update ECO swaps banned cells for allowed twins in place and repairs timing with new cells only, inside the frozen outline, pins, placement, clock tree and supply grid"
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/kfit_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/kfit_shift.sdc"]
+
+# SCAN
+# The scan inputs are read in functional mode only by the unselected scan
+# input of each flop, so they get the object stream's budget there.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after synthesis; functional mode holds both test inputs low"
+
+# POWER
+[power]
+workload = "test=workload"
+mode = "func"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["cand_data[12]", "cand_data[13]", "cand_data[14]", "cand_data[15]", "cand_data[46]", "cand_data[47]", "cand_data[62]", "cand_data[63]"]
+reason = "bits 15:12 of the candidate word are zero by format, and both square-root masses fit in 14 bits, so bits 47:46 and 63:62 are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["obj_data[36]", "obj_data[37]", "obj_data[38]", "obj_data[39]", "obj_data[40]", "obj_data[41]", "obj_data[42]", "obj_data[43]", "obj_data[44]", "obj_data[45]", "obj_data[46]", "obj_data[47]", "obj_data[48]", "obj_data[49]", "obj_data[50]", "obj_data[51]", "obj_data[52]", "obj_data[53]", "obj_data[54]", "obj_data[55]", "obj_data[56]", "obj_data[57]", "obj_data[58]", "obj_data[59]", "obj_data[60]", "obj_data[61]", "obj_data[62]", "obj_data[63]", "paddr[0]", "paddr[1]"]
+reason = "bits 63:36 of the object word are unused by format, and APB byte address bits 1:0 are ignored because every register is a 32-bit word"
+
+# CROSSINGS
+# Sign-off searches the functional mode only, since shift mode does
+# nothing but shift the chains.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.u_sync.stage1"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the two-flop synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_apb.u_sync.stage1"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through the two-flop synchronizer of pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_slave.req", "u_regs.u_core.ack", "u_regs.u_core.core_reset"]
+reason = "request and acknowledge levels of the four-phase handshake, and the core reset state seen by the APB slave, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_slave.req_addr", "u_regs.u_slave.req_write", "u_regs.u_slave.req_wdata"]
+reason = "held by the APB slave from before req rises until ack is seen, and sampled in the core only on the synchronized req edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.ack_rdata", "u_regs.u_core.ack_error"]
+reason = "held by the core from before ack rises until req falls, and sampled by the APB slave only on the synchronized ack edge"
