@@ -18,124 +18,152 @@ Ports
      - width
      - clock
      - edge
+     - timing
      - description
    * - ``clk``
      - in
      - 1
-     -
+     - ``clk``
      - west
+     - reference
      - core clock
    * - ``rst_n``
      - in
      - 1
      - async
      - west
+     - see Resets
      - core reset, active low
    * - ``obj_valid``
      - in
      - 1
      - ``clk``
      - west
+     - 500 ps in
      - ``obj_data`` holds a word
    * - ``obj_sof``
      - in
      - 1
      - ``clk``
      - west
+     - 500 ps in
      - the word is the first of an event (read only with ``obj_valid``)
    * - ``obj_data``
      - in
      - 64
      - ``clk``
      - west
+     - 500 ps in
      - object word
    * - ``cand_valid``
      - out
      - 1
      - ``clk``
      - east
+     - 620 ps out
      - ``cand_data`` holds a candidate word
    * - ``cand_data``
      - out
      - 64
      - ``clk``
      - east
+     - 620 ps out
      - candidate word
    * - ``pclk``
      - in
      - 1
-     -
+     - ``pclk``
      - south
+     - reference
      - APB clock
    * - ``presetn``
      - in
      - 1
      - async
      - south
+     - see Resets
      - APB reset, active low
    * - ``psel``, ``penable``, ``pwrite``
      - in
      - 1 each
      - ``pclk``
      - south
+     - 5 ns in
      - APB3 control
    * - ``paddr``
      - in
      - 16
      - ``pclk``
      - south
+     - 5 ns in
      - byte address, bits 1:0 ignored
    * - ``pwdata``
      - in
      - 32
      - ``pclk``
      - south
+     - 5 ns in
      - write data
    * - ``prdata``
      - out
      - 32
      - ``pclk``
      - south
+     - 5 ns out
      - read data
    * - ``pready``
      - out
      - 1
      - ``pclk``
      - south
+     - 5 ns out
      - access completes
    * - ``pslverr``
      - out
      - 1
      - ``pclk``
      - south
+     - 5 ns out
      - access failed (with ``pready``)
    * - ``scan_en``
      - in
      - 1
      - both
      - south
+     - low in functional mode
      - scan shift enable
    * - ``scan_mode``
      - in
      - 1
      - static
      - south
-     - test mode; tables and ``scan_out`` are held off in functional mode
+     - low in functional mode
+     - test mode, tables disabled while high and ``scan_out`` 0 while low
    * - ``scan_in``
      - in
      - 8
      - both
      - south
+     - 500 ps in (0 to 6), 5 ns in (7)
      - chain inputs, 0 to 6 on ``clk`` and 7 on ``pclk``
    * - ``scan_out``
      - out
      - 8
      - both
      - south
+     - 620 ps out (0 to 6), 5 ns out (7)
      - chain outputs, 0 while ``scan_mode`` is low
 
+An input budget is the latest time after a rising edge of its clock at which
+the input may still change, and an output budget is the part of the cycle
+left to the receiver. Both count from the mean clock arrival at the
+registers. Inputs may change at the edge itself. Every output comes from a
+flop of its clock domain except ``scan_out``, which is gated by
+``scan_mode``.
+
 ``scan_mode`` and ``scan_en`` must be low in functional mode. With
-``scan_mode`` low, ``scan_out`` is 0 and ``scan_in`` is not read.
+``scan_en`` low the flops ignore ``scan_in``, and with ``scan_mode`` low
+``scan_out`` is 0.
 
 Object stream
 -------------
@@ -195,7 +223,8 @@ Candidate stream
 Every accepted event gives exactly four words on consecutive cycles, with
 ``cand_valid`` high. The fourth word leaves at cycle ``L``, the fixed latency
 below, and the first at cycle ``L - 3``. ``cand_data`` is 0 whenever
-``cand_valid`` is low.
+``cand_valid`` is low. Accepted events are at least 88 cycles apart, so the
+words of two events never run together.
 
 .. list-table:: Fixed latency
    :header-rows: 1
@@ -256,10 +285,10 @@ Registers
 ---------
 
 Every register is 32 bits wide and lives in the ``clk`` domain. An access
-crosses a four-phase handshake, so it takes several ``pclk`` cycles
-(``pready`` low in between). Bits that a table does not name read 0 and are
-ignored on write. Counters are 32 bits, wrap, and are cleared only by a core
-reset.
+crosses a four-phase handshake, so ``pready`` stays low for some ``pclk``
+cycles. At the nominal clocks a register or table access has four wait
+states, and a ``COMMIT`` has six to nine, more for a smaller ``RES_MSQ``.
+Bits that a table does not name read 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -269,117 +298,140 @@ reset.
      - access
      - reset
      - fields
+     - side effects
    * - 0x000
      - ``INFO``
      - RO
-     - see fields
+     - 0x00FC3802 (``LANES`` = 2)
      - 3:0 ``LANES``, 15:8 triplet cap, 24:16 ``L``
+     - none
    * - 0x004
      - ``CTRL``
      - RW
      - 0
      - 0 ``run``
+     - an ``obj_sof`` is accepted only with ``run`` at 1
    * - 0x008
      - ``STATUS``
      - RO
      - 1
      - 0 ``idle``, 1 ``run``, 2 ``busy`` (an accepted event is in flight)
+     - none
    * - 0x00C
      - ``QMIN``
      - RW
      - 0
      - 3:0 lowest quality that takes part
+     - used from the next ``obj_sof`` on
    * - 0x010
      - ``RES_MSQ``
      - RW
      - 0x0207B3
      - 23:0 resonance mass squared, pending set
+     - none until ``COMMIT``
    * - 0x014
      - ``WIN_LO``
      - RW
      - 0x013880
      - 23:0 lower window edge, mass squared, pending set
+     - none until ``COMMIT``
    * - 0x018
      - ``WIN_HI``
      - RW
      - 0x030D40
      - 23:0 upper window edge, mass squared, pending set
+     - none until ``COMMIT``
    * - 0x01C
      - ``COMMIT``
      - WO
-     -
-     - any write moves the pending set to the active set; reads 0
+     - none
+     - write data ignored, reads 0
+     - a write moves the pending set to the active set and completes after
+       the move
    * - 0x020
      - ``ACT_RES_MSQ``
      - RO
      - 0x0207B3
      - 23:0 active resonance mass squared
+     - none
    * - 0x024
      - ``ACT_WIN_LO``
      - RO
      - 0x013880
      - 23:0 active lower edge
+     - none
    * - 0x028
      - ``ACT_WIN_HI``
      - RO
      - 0x030D40
      - 23:0 active upper edge
+     - none
    * - 0x030
      - ``EVENTS``
      - RO
      - 0
      - accepted events
+     - none, a read does not clear
    * - 0x034
      - ``DROP_EARLY``
      - RO
      - 0
      - events dropped for an early ``obj_sof``
+     - none, a read does not clear
    * - 0x038
      - ``DROP_IDLE``
      - RO
      - 0
      - events dropped with ``run`` at 0
+     - none, a read does not clear
    * - 0x03C
      - ``OBJ_OVERFLOW``
      - RO
      - 0
      - words beyond the 12th of an event
+     - none, a read does not clear
    * - 0x040
      - ``TRIPLETS``
      - RO
      - 0
      - triplets issued to the fit lanes
+     - none, a read does not clear
    * - 0x1000 to 0x13FC
      - ``TAB_JET``
      - RW
-     -
+     - none
      - jet resolution table, 256 words
+     - none
    * - 0x1400 to 0x17FC
      - ``TAB_ELE``
      - RW
-     -
+     - none
      - electron resolution table, 256 words
+     - none
    * - 0x1800 to 0x1BFC
      - ``TAB_MUON``
      - RW
-     -
+     - none
      - muon resolution table, 256 words
+     - none
    * - 0x1C00 to 0x1FFC
      - ``TAB_COSH``
      - RW
-     -
+     - none
      - cosh table, 256 words
+     - none
    * - 0x2000 to 0x23FC
      - ``TAB_COS``
      - RW
-     -
+     - none
      - cos table, 256 words
+     - none
    * - 0x2400 to 0x24FC
      - ``TAB_SEED``
      - RW
-     -
-     - reciprocal seed table, 64 words; a write goes to every lane, a read
-       comes from lane 0
+     - none
+     - reciprocal seed table, 64 words, bits 27:0 (31:28 read 0)
+     - a write goes to every lane, a read comes from lane 0
 
 ``COMMIT`` stores ``max(1, RES_MSQ)``, so ``ACT_RES_MSQ`` reads 1 after a
 commit of 0. Masses squared are in units of 1/16 GeV squared (0x0207B3 is 91.19 GeV,
@@ -387,19 +439,35 @@ commit of 0. Masses squared are in units of 1/16 GeV squared (0x0207B3 is 91.19 
 the specification. Table contents are not cleared by either reset, and are
 unknown after power-up until written.
 
-``idle`` is 1 when ``run`` is 0 and no accepted event is in flight. An event
-is in flight from its ``obj_sof`` cycle until its fourth candidate word has
-left.
+``busy`` is set at cycle 1 of an accepted event and cleared at cycle ``L``,
+the edge that samples its fourth word. With several events in flight it
+stays 1 throughout, also when one event leaves at the edge that sets it for
+the next. ``idle`` is 1 when ``run`` and ``busy`` are both 0.
+
+Counters are 32 bits, wrap, and are cleared only by a core reset. The core
+takes an access at a single ``clk`` edge. A register write lands at that
+edge, and a read returns the register as it stood just before it, so the 32
+bits of a counter always belong to one count. ``EVENTS``, ``DROP_EARLY``,
+``DROP_IDLE`` and ``OBJ_OVERFLOW`` count an ``obj_sof`` or a word three
+cycles after the edge that samples it, and ``TRIPLETS`` has counted every
+triplet of an event before the event's first word leaves. A read that is in
+progress meanwhile returns the count from before or after the update, and
+the order is free. A testbench therefore reads final counts once the stream
+has been quiet for three cycles and the last event has begun to give its
+words.
 
 An access completes with ``pslverr`` in these cases, and then has no effect:
 
-- the address is not in the table above,
+- the address is not in the table above, which includes 0x02C, 0x044 to
+  0x0FFC and 0x2500 to 0xFFFC,
 - a write to a read-only register,
 - a table access while ``idle`` is 0,
-- the core is in reset, or enters reset before the access completes.
+- the core is in reset, or enters reset before the slave has seen the
+  core's answer (a table write may still be done, see Where requests meet).
 
-A write to ``INFO`` or ``STATUS`` is such an error. A read of ``COMMIT``
-returns 0 without error.
+A write to ``INFO``, ``STATUS`` or a counter is such an error, and a counter
+keeps counting through it. A read of ``COMMIT`` returns 0 without error.
+``prdata`` carries no data when ``pslverr`` is high.
 
 Where requests meet
 -------------------
@@ -410,35 +478,63 @@ Where requests meet
    * - requests
      - outcome
    * - APB table access while the core is running or an event is in flight
-     - ``pslverr``, the table is unchanged and a fit never reads a table
-       that is being written
+     - ``pslverr``, and the table is unchanged. Each table is a single-port
+       SRAM that the bus reaches only while ``idle`` is 1, when no event reads
+       it, so a fit and a table access never meet on a port. Each lane reads a
+       seed table of its own.
    * - ``CTRL.run`` cleared while events are in flight
-     - events already accepted finish and give their four words; later
-       ``obj_sof`` are dropped; ``idle`` rises after the last word
-   * - ``CTRL.run`` set in the same cycle as an ``obj_sof``
-     - the event is dropped unless the write to ``run`` had completed before
-       that cycle
+     - Events already accepted finish and give their four words, and later
+       ``obj_sof`` are dropped. ``idle`` rises at cycle ``L`` of the last
+       event.
+   * - ``CTRL.run`` written while ``obj_sof`` words arrive
+     - The write takes effect at one ``clk`` edge inside the access. An
+       ``obj_sof`` sampled at that edge or before is judged by the old ``run``,
+       and a later one by the new. The order is free for an ``obj_sof`` during
+       the access. One sampled before the setup phase sees the old value, and
+       one sampled after the access has completed sees the new value.
+   * - ``QMIN`` written while running
+     - An event uses the ``QMIN`` of its ``obj_sof`` cycle for all its objects,
+       also when the write lands in its capture window. An ``obj_sof`` during
+       the access may see either value (the order is free), and one after the
+       access has completed sees the new one.
    * - resonance or window written while running
-     - only the pending set changes; events keep using the active set until
-       ``COMMIT``
+     - Only the pending set changes. Events keep using the active set until
+       ``COMMIT``.
    * - ``COMMIT`` against an ``obj_sof``
-     - each event copies the whole active set at its ``obj_sof``, so it uses
-       either the old set or the new one, never a mix; an ``obj_sof`` after
-       the ``COMMIT`` access has completed uses the new set
+     - Each event copies the whole active set at its ``obj_sof``, so it uses
+       either the old set or the new one, never a mix, and a ``COMMIT`` never
+       changes an event already accepted. The active set changes at one ``clk``
+       edge before ``pready`` rises. An ``obj_sof`` during the access may use
+       either set (the order is free), and one after the access has completed
+       uses the new set.
    * - two triplets with the same ``chi2``
-     - the lower code ranks first
+     - The lower code ranks first.
    * - ``obj_sof`` fewer than 88 cycles after an accepted one
-     - dropped with its words and counted; the earlier event is unharmed
+     - Dropped with its words and counted in ``DROP_EARLY``. It closes the
+       capture window of the earlier event, which keeps the objects taken
+       before it and is otherwise unharmed.
    * - seed table read
-     - comes from lane 0; every lane holds the same contents
+     - Comes from lane 0. Every lane holds the same contents.
+   * - APB access that follows another at once, with its setup phase in the
+       cycle after ``pready``
+     - Served exactly once and in order. The slave opens its request only once
+       the acknowledge of the previous access has gone, which at the nominal
+       clocks has happened by the access phase, so the wait states are the
+       same. The slave takes address, direction and write data at the first
+       ``pclk`` edge of the access phase.
    * - core reset during an APB access
-     - the access completes with ``pslverr`` if the reset reaches the core
-       before the core has answered; an access that the core had already
-       answered may complete normally
+     - The access completes with ``pslverr`` unless the slave had already seen
+       the core's answer, in which case it may complete normally. The reset
+       undoes a register write either way. A table write that the core had
+       begun may still reach the table although it ends with ``pslverr``, so
+       the entry holds the old or the new word (the order is free) and software
+       writes it again.
    * - APB reset during an access
-     - the access is abandoned; the core finishes it and drops its answer,
-       and the slave opens a new request once the synchronized acknowledge
-       reads low
+     - The access is abandoned without ``pready``. If the slave had taken its
+       access phase before entering reset, the core still carries the access
+       out whole, so a write may have taken effect. The order is free, and
+       software reads back or writes again what the abandoned access wrote. The
+       slave opens a new request once the synchronized acknowledge reads low.
 
 Resets
 ------
@@ -459,12 +555,14 @@ and one handshake phase of the other clock.
 A core reset (``rst_n``) alone does the following:
 
 - clears the sequencer, the event buffer, the pair table valid bits, the
-  lanes, the sorter and the output, and drops ``cand_valid``,
+  lanes, the sorter and the output. ``cand_valid`` and ``cand_data`` are 0
+  from the fourth rising ``clk`` edge after ``rst_n`` falls, so an event cut
+  by the reset may give only some of its words,
 - returns every register to its reset value, so ``run`` is 0 and the
   resonance and window registers hold the values above,
 - keeps the table contents,
-- ends an APB access in progress with ``pslverr``, and answers every APB
-  access with ``pslverr`` until the reset has ended.
+- answers every APB access with ``pslverr`` until the reset has ended (an
+  access already in progress is described under Where requests meet).
 
 After a core reset software must write the registers again and set ``run``.
 After the reset the core serves a request only once it has seen the request
