@@ -93,6 +93,15 @@ VIEWS_ODB ?=
 views: $(if $(VIEWS_ODB),,final)
 	KFIT_ODB=$(or $(VIEWS_ODB),$(FINAL_ODB)) scripts/views.sh
 
+# Port tables of the integration notes. PORT_RUN names the run that made the database.
+PORT_ODB ?= $(FINAL_ODB)
+PORT_RUN ?=
+
+.PHONY: port-table
+port-table:
+	KFIT_ODB=$(PORT_ODB) KFIT_RUN=$(PORT_RUN) KFIT_PORTS=doc/ports_by_edge.rst \
+	  openroad -exit -no_splash scripts/port_table.tcl
+
 clean:
 	rm -rf build/flow build/signoff
 

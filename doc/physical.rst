@@ -286,8 +286,8 @@ a chain.
   scan_in[N] scan_out[N]`` and then one flop a line, named as in the
   database (brackets escaped, as in the netlist).
 
-On the full RTL the chains hold 2,950 or 2,951 flops on ``clk`` and 88 on
-``pclk``.
+In the final database of run r07 the chains hold 3,011 or 3,012 flops on
+``clk`` and 88 on ``pclk``, as walked by ``scripts/scan_netlist.tcl``.
 
 Clocking
 --------

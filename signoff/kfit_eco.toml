@@ -99,14 +99,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_core.u_sync.stage1"]
 modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through the two-flop synchronizer of clk"
+reason = "core reset pin, sampled by the two-flop synchronizer of clk, so that both its assertion and its release reach the core on clock edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_rst_apb.u_sync.stage1"]
 modes = ["func"]
-reason = "APB reset pin, asserted asynchronously and released through the two-flop synchronizer of pclk"
+reason = "APB reset pin, sampled by the two-flop synchronizer of pclk, so that both its assertion and its release reach the slave on clock edges"
 
 [[crossing]]
 scheme = "synchroniser"
