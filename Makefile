@@ -87,11 +87,25 @@ final-floorplan:
 	python3 scripts/check_floorplan.py --final $(FINAL_ODB) $(FLOW_OUT)/scan_chains.txt
 
 # HAND-OFF VIEWS
-# GDS, LEF, netlist, SPEF and Liberty at SS and FF, and the SDC of each mode.
-# With VIEWS_ODB the views come from that database and the flow is left alone.
+# GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and the SDC of each
+# mode, each read back in the tool that uses it. With VIEWS_ODB or
+# VIEWS_ECO_ODB the views come from that database and the flow is left alone.
 VIEWS_ODB ?=
+VIEWS_ECO_ODB ?=
+VIEWS_FAULT = build/views_fault
+
+.PHONY: views-eco views-fault
 views: $(if $(VIEWS_ODB),,final)
-	KFIT_ODB=$(or $(VIEWS_ODB),$(FINAL_ODB)) scripts/views.sh
+	KFIT_ODB=$(or $(VIEWS_ODB),$(FINAL_ODB)) KFIT_VIEWS=build/views/frozen scripts/views.sh
+
+# The ECO's views are extracted and timed on the updated kit.
+views-eco: kit-update $(if $(VIEWS_ECO_ODB),,eco)
+	KFIT_ODB=$(or $(VIEWS_ECO_ODB),$(ECO_ODB)) KFIT_VIEWS=build/views/eco \
+	  KFIT_RCX_RULES=$(KIT_BUILD)/rcx_patterns.rules KFIT_SET_RC=$(KIT_BUILD)/set_rc.tcl scripts/views.sh
+
+# Each read-back must pass on the frozen views and fail on every case of tests/cases/views_*.
+views-fault:
+	$(PYTHON) scripts/views_fault.py build/views/frozen $(VIEWS_FAULT)
 
 # Port tables of the integration notes. PORT_RUN names the run that made the database.
 PORT_ODB ?= $(FINAL_ODB)

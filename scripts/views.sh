@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Usage: [KFIT_ODB=...] scripts/views.sh [STEP...], with the steps gds lef verilog SS FF func shift
-# (all by default), paths relative to the repository.
+# Usage: [KFIT_ODB=...] [KFIT_VIEWS=...] scripts/views.sh [STEP...], with the steps
+# verilog lef gds SS TT FF func shift (all by default), or check-STEP to read
+# back a view already written. Paths are relative to the repository.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,7 +10,10 @@ odb=${KFIT_ODB:-build/flow/results/asap7/kfit/base/6_final.odb}
 gds=${KFIT_GDS:-${odb%.odb}.gds}
 func_sdc=${KFIT_SDC_FUNC:-flow/kfit_func.sdc}
 shift_sdc=${KFIT_SDC_SHIFT:-flow/kfit_shift.sdc}
+rcx_rules=${KFIT_RCX_RULES:-$FLOW_HOME/platforms/asap7/rcx_patterns.rules}
+set_rc=${KFIT_SET_RC:-flow/set_rc.tcl}
 views=${KFIT_VIEWS:-build/views}
+python=${PYTHON_EXE:-python3}
 cpus=${VIEWS_CPUS:-4-6}
 threads=${VIEWS_THREADS:-3}
 
@@ -19,7 +23,7 @@ unset KFIT_SCAN_FREE
 
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-  steps=(gds lef verilog SS FF func shift)
+  steps=(verilog lef gds SS TT FF func shift)
 fi
 mkdir -p "$views/logs" "$views/undriven"
 
@@ -38,13 +42,17 @@ holds() {
   grep -Eq "$2" "$1" || problem "$1 does not contain '$2'"
 }
 
-# session VIEW LOG [SDC] [TOOL]
+# session VIEW LOG [SDC] [TOOL] [CORNER]
 session() {
-  local view=$1 log=$views/logs/$2.log sdc=${3:-} tool=${4:-openroad}
-  echo "views: $2 from $odb"
-  if ! env KFIT_VIEW="$view" KFIT_ODB="$odb" KFIT_VIEWS="$views" KFIT_SDC="$sdc" \
+  local view=$1 log=$views/logs/$2.log sdc=${3:-} tool=${4:-openroad} corner=${5:-}
+  echo "views: $2"
+  # The log may be a link into another folder of views, so it is replaced
+  # rather than written through.
+  rm -f "$log"
+  if ! env KFIT_VIEW="$view" KFIT_ODB="$odb" KFIT_VIEWS="$views" KFIT_SDC="$sdc" KFIT_CORNER="$corner" \
+      KFIT_RCX_RULES="$rcx_rules" KFIT_SET_RC="$set_rc" \
       taskset -c "$cpus" "$tool" -exit -no_splash -threads "$threads" scripts/views.tcl > "$log" 2>&1; then
-    tail -n 20 "$log" >&2
+    grep '^VIEW FAULT' "$log" >&2 || grep -v '^Warning 1212' "$log" | tail -n 20 >&2
     problem "$2: $tool stopped, see $log"
     return 1
   fi
@@ -58,26 +66,80 @@ slacks() {
   grep '^worst slack' "$views/logs/$1.log" | tr '\n' ' '
 }
 
+# READ-BACK
+check_verilog() {
+  needs "$views/kfit.v" || return 1
+  holds "$views/kfit.v" '^module kfit ' && holds "$views/kfit.v" '^endmodule' || return 1
+  if grep -Eq '^ *(TAPCELL|FILLER|DECAP)' "$views/kfit.v"; then
+    problem "$views/kfit.v still has fill, decap or tap cells"
+    return 1
+  fi
+  rm -f "$views/logs/ports.txt"
+  session ports read_verilog "" sta || return 1
+  needs "$views/logs/ports.txt"
+}
+
+check_lef() {
+  needs "$views/kfit.lef" "$views/logs/ports.txt" || return 1
+  session read_lef read_lef || return 1
+  grep '^kfit.lef:' "$views/logs/read_lef.log"
+}
+
+check_gds() {
+  needs "$views/kfit.gds" "$views/kfit.lef" || return 1
+  # A GDSII stream opens with its HEADER record (length 6, type 0002).
+  if [ "$(head -c 4 "$views/kfit.gds" | od -An -tx1 | tr -d ' \n')" != 00060002 ]; then
+    problem "$views/kfit.gds is not a GDSII stream"
+    return 1
+  fi
+  local log=$views/logs/read_gds.log
+  rm -f "$log"
+  if ! taskset -c "$cpus" "$python" scripts/views_gds.py "$views/kfit.gds" "$views/kfit.lef" > "$log" 2>&1; then
+    cat "$log" >&2
+    problem "$views/kfit.gds: klayout read-back failed, see $log"
+    return 1
+  fi
+  grep '^VIEW READ' "$log"
+}
+
+check_corner() {
+  local corner=$1
+  needs "$views/kfit_$corner.lib" "$views/kfit_$corner.spef" "$views/logs/ports.txt" || return 1
+  holds "$views/kfit_$corner.spef" '^\*DESIGN "kfit"' && holds "$views/kfit_$corner.spef" '^\*D_NET' || return 1
+  session read_lib "read_lib_$corner" "" sta "$corner" || return 1
+  grep "^kfit_$corner.lib:" "$views/logs/read_lib_$corner.log"
+}
+
+# The written constraints are read back on the netlist and SPEF alone, and
+# must time the design at SS and FF exactly as the database did. The
+# database session holds only those two corners, as sign-off does, so the
+# TT slack of the netlist is reported but has nothing to match.
+check_mode() {
+  local mode=$1
+  needs "$views/kfit.v" "$views/kfit_$mode.sdc" "$views/kfit_SS.spef" "$views/kfit_TT.spef" "$views/kfit_FF.spef" || return 1
+  session check "check_$mode" "$views/kfit_$mode.sdc" sta || return 1
+  local written read
+  written=$(slacks "$mode")
+  read=$(slacks "check_$mode" | sed 's/worst slack typical [a-z]* [-0-9.]* //g')
+  if [ -z "$written" ] || [ "$written" != "$read" ]; then
+    problem "$views/kfit_$mode.sdc times the netlist at '$read', the database at '$written'"
+    return 1
+  fi
+  slacks "check_$mode"
+  echo
+}
+
 # STEPS
 make_lef() {
   needs "$odb" || return 1
   session lef lef || return 1
-  holds "$views/kfit.lef" '^MACRO kfit$' && holds "$views/kfit.lef" '^  PIN clk$' && holds "$views/kfit.lef" '^END kfit$' || return 1
-  local pins ports
-  pins=$(grep -c '^  PIN ' "$views/kfit.lef")
-  ports=$(grep -c '^    PORT$' "$views/kfit.lef")
-  if [ "$pins" -ne "$ports" ]; then
-    problem "$views/kfit.lef has $pins pins but shapes for only $ports"
-  fi
+  check_lef
 }
 
 make_verilog() {
   needs "$odb" || return 1
   session verilog verilog || return 1
-  holds "$views/kfit.v" '^module kfit ' && holds "$views/kfit.v" '^endmodule' || return 1
-  if grep -Eq '^ *(TAPCELL|FILLER|DECAP)' "$views/kfit.v"; then
-    problem "$views/kfit.v still has fill, decap or tap cells"
-  fi
+  check_verilog
 }
 
 # write_timing_model counts the driving cell of the clock port into every
@@ -86,31 +148,23 @@ make_verilog() {
 make_corner() {
   local corner=$1
   local undriven=$views/undriven/kfit_func.sdc
-  needs "$odb" "$func_sdc" || return 1
+  needs "$odb" "$func_sdc" "$rcx_rules" "$set_rc" "$views/logs/ports.txt" || return 1
   grep -v '^[[:space:]]*set_driving_cell' "$func_sdc" > "$undriven"
   if grep -q 'set_driving_cell' "$undriven"; then
     problem "$undriven still sets a driving cell"
     return 1
   fi
+  echo "views: $corner with $rcx_rules and $set_rc"
   session "$corner" "$corner" "$undriven" || return 1
-  holds "$views/kfit_$corner.spef" '^\*DESIGN "kfit"' && holds "$views/kfit_$corner.spef" '^\*D_NET' &&
-    holds "$views/kfit_$corner.lib" '^ *cell \("?kfit"?\)' && holds "$views/kfit_$corner.lib" 'pin\("?clk"?\)'
+  check_corner "$corner"
 }
 
-# The written constraints are read back on the netlist and SPEF alone, and
-# must time the design exactly as the database did.
 make_mode() {
   local mode=$1 sdc=$2
-  needs "$odb" "$sdc" "$views/kfit.v" "$views/kfit_SS.spef" "$views/kfit_FF.spef" || return 1
+  needs "$odb" "$sdc" "$set_rc" "$views/kfit_SS.spef" "$views/kfit_FF.spef" || return 1
   session "$mode" "$mode" "$sdc" || return 1
   holds "$views/kfit_$mode.sdc" '^create_clock -name clk ' && holds "$views/kfit_$mode.sdc" '^set_propagated_clock' || return 1
-  session check "check_$mode" "$views/kfit_$mode.sdc" sta || return 1
-  local written read
-  written=$(slacks "$mode")
-  read=$(slacks "check_$mode")
-  if [ -z "$written" ] || [ "$written" != "$read" ]; then
-    problem "$views/kfit_$mode.sdc times the netlist at '$read', the database at '$written'"
-  fi
+  check_mode "$mode"
 }
 
 make_gds() {
@@ -119,31 +173,37 @@ make_gds() {
     problem "$gds is older than $odb"
     return 1
   fi
-  # A GDSII stream opens with its HEADER record (length 6, type 0002).
-  if [ "$(head -c 4 "$gds" | od -An -tx1 | tr -d ' \n')" != 00060002 ]; then
-    problem "$gds is not a GDSII stream"
-    return 1
-  fi
   cp "$gds" "$views/kfit.gds"
-  cmp -s "$gds" "$views/kfit.gds" || problem "$views/kfit.gds differs from $gds"
+  cmp -s "$gds" "$views/kfit.gds" || problem "$views/kfit.gds differs from $gds" || return 1
+  check_gds
 }
 
 # Each step removes its outputs first and again when it fails, so that no
-# empty or partial view is left.
+# empty or partial view is left. A read-back step leaves the views alone.
 for step in "${steps[@]}"; do
+  outputs=()
   case $step in
-    lef) outputs=("$views/kfit.lef"); command=(make_lef) ;;
     verilog) outputs=("$views/kfit.v"); command=(make_verilog) ;;
-    SS|FF) outputs=("$views/kfit_$step.spef" "$views/kfit_$step.lib"); command=(make_corner "$step") ;;
+    lef) outputs=("$views/kfit.lef"); command=(make_lef) ;;
+    gds) outputs=("$views/kfit.gds"); command=(make_gds) ;;
+    SS|TT|FF) outputs=("$views/kfit_$step.spef" "$views/kfit_$step.lib"); command=(make_corner "$step") ;;
     func) outputs=("$views/kfit_func.sdc"); command=(make_mode func "$func_sdc") ;;
     shift) outputs=("$views/kfit_shift.sdc"); command=(make_mode shift "$shift_sdc") ;;
-    gds) outputs=("$views/kfit.gds"); command=(make_gds) ;;
+    check-verilog) command=(check_verilog) ;;
+    check-lef) command=(check_lef) ;;
+    check-gds) command=(check_gds) ;;
+    check-SS|check-TT|check-FF) command=(check_corner "${step#check-}") ;;
+    check-func|check-shift) command=(check_mode "${step#check-}") ;;
     *) problem "unknown step $step" || exit 1 ;;
   esac
-  rm -f "${outputs[@]}"
+  if [ ${#outputs[@]} -gt 0 ]; then
+    rm -f "${outputs[@]}"
+  fi
   start=$SECONDS
   if ! "${command[@]}"; then
-    rm -f "${outputs[@]}"
+    if [ ${#outputs[@]} -gt 0 ]; then
+      rm -f "${outputs[@]}"
+    fi
     exit 1
   fi
   for file in "${outputs[@]}"; do
@@ -152,6 +212,10 @@ for step in "${steps[@]}"; do
       problem "$file is empty" || exit 1
     fi
   done
-  echo "views: $step done in $((SECONDS - start)) s: $(du -h "${outputs[@]}" | awk '{printf "%s %s  ", $2, $1}')"
+  if [ ${#outputs[@]} -gt 0 ]; then
+    echo "views: $step done in $((SECONDS - start)) s: $(du -h "${outputs[@]}" | awk '{printf "%s %s  ", $2, $1}')"
+  else
+    echo "views: $step done in $((SECONDS - start)) s"
+  fi
 done
 echo "VIEWS PASS: ${steps[*]} in $views"
