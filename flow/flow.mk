@@ -41,7 +41,12 @@ FLOW_ROUTE_MEMORY_GB ?= 56
 
 # Setup repair at global route works on the worst tenth of the endpoints, which
 # sets the WNS, and leaves the rest to the repair on the routed database.
-FLOW_GRT_OVERRIDES ?= TNS_END_PERCENT=10
+# Global-route parasitics read better than extraction at the ends of the
+# spread: r07 read hold at FF +14.8 ps at global route and +7.3 ps extracted,
+# and the split clock gates' enable nets within the 0.32 ns slew limit at
+# global route and up to 0.353 ns extracted. So the repairs at global route
+# aim 8 ps above the hold margin of 15 ps and keep 15% off the slew limit.
+FLOW_GRT_OVERRIDES ?= TNS_END_PERCENT=10 HOLD_SLACK_MARGIN=23 SLEW_MARGIN=15
 
 FLOW_STAGE = $(FLOW_DIR)/stage.sh
 
@@ -122,7 +127,8 @@ final: $(if $(FLOW_ONLY),,repair)
 # RTL, and runs the frozen flow's repair and finishing steps on the updated
 # kit: its layer RC, its extraction rules and its banned cells as DONT_USE.
 # The update spends the setup margin that the frozen design kept for it, so
-# setup is repaired only below 10 ps.
+# setup is repaired only below 10 ps and hold below 5 ps, the guard bands of
+# the sign-off targets.
 ECO_VARIANT = eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/kfit/$(ECO_VARIANT)
 ECO_OUT := $(FLOW_WORK)/$(ECO_VARIANT)
@@ -136,7 +142,7 @@ ECO_MAKE_WITH = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
   LAYER_PARASITICS_FILE=$(ECO_KIT)/set_rc.tcl PRE_FINAL_REPORT_TCL=$(ECO_KIT)/set_rc.tcl \
   RCX_RULES=$(ECO_KIT)/rcx_patterns.rules KFIT_BANNED=$(ECO_KIT)/banned_cells.txt \
   KFIT_FROZEN_DB=$(FLOW_RESULTS)/6_final.odb KFIT_FROZEN_SDC=$(FLOW_RESULTS)/6_final.sdc \
-  KFIT_ECO_SETUP_MARGIN=10
+  KFIT_ECO_SETUP_MARGIN=10 KFIT_ECO_HOLD_MARGIN=5
 ECO_MAKE = $(call ECO_MAKE_WITH,$(FLOW_CPUS),$(FLOW_CORES))
 
 eco-swap: $(if $(FLOW_ONLY),,final) kit-check
