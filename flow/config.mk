@@ -94,6 +94,12 @@ export MAX_ROUTING_LAYER = M7
 export KFIT_ECO_SETUP_MARGIN = 30
 export KFIT_ECO_HOLD_MARGIN = 15
 export KFIT_ECO_SLEW_MARGIN = 10
+# Before any new routing, the stage gives the drivers of slew misses a
+# faster threshold, which shares the cell's layout (flow/eco_swaps.tcl).
+# Repair with new routing (buffers and a whole-die incremental route) only on
+# request: on r07 that route hit DRT-1231 on untouched nets three times and
+# stopped after 3 h 29 min at 47.4 GB (runs/r08_eco.rst).
+export KFIT_ECO_REROUTE ?= 0
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(KFIT_FLOW)/set_rc.tcl

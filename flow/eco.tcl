@@ -60,16 +60,41 @@ if {$::env(KFIT_ECO_STEP) eq "repair"} {
   # DECISION
   # sta::worst_slack gives the SDC's unit (ps), the unit in which
   # repair_timing reads the margins.
-  set setup_slack [sta::worst_slack -max]
-  set hold_slack [sta::worst_slack -min]
-  set slew_misses [sta::max_slew_violation_count]
-  set cap_misses [sta::max_capacitance_violation_count]
-  utl::info FLW 942 [format "Setup slack %.2f against a margin of %s, hold slack %.2f against %s." \
-    $setup_slack $::env(KFIT_ECO_SETUP_MARGIN) $hold_slack $::env(KFIT_ECO_HOLD_MARGIN)]
-  utl::info FLW 947 "$slew_misses slew and $cap_misses capacitance limits are missed on the routed wires."
-  if {$setup_slack >= $::env(KFIT_ECO_SETUP_MARGIN) && $hold_slack >= $::env(KFIT_ECO_HOLD_MARGIN)
-      && $slew_misses == 0 && $cap_misses == 0} {
+  proc kfit_misses {} {
+    set setup_slack [sta::worst_slack -max]
+    set hold_slack [sta::worst_slack -min]
+    set slew_misses [sta::max_slew_violation_count]
+    set cap_misses [sta::max_capacitance_violation_count]
+    utl::info FLW 942 [format "Setup slack %.2f against a margin of %s, hold slack %.2f against %s." \
+      $setup_slack $::env(KFIT_ECO_SETUP_MARGIN) $hold_slack $::env(KFIT_ECO_HOLD_MARGIN)]
+    utl::info FLW 947 "$slew_misses slew and $cap_misses capacitance limits are missed on the routed wires."
+    return [expr {$setup_slack < $::env(KFIT_ECO_SETUP_MARGIN) || $hold_slack < $::env(KFIT_ECO_HOLD_MARGIN)
+      || $slew_misses > 0 || $cap_misses > 0}]
+  }
+  if {![kfit_misses]} {
     utl::info FLW 941 "The routed database meets both margins, so nothing is repaired."
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    exit
+  }
+
+  # THRESHOLD SWAPS (flow/eco_swaps.tcl)
+  source [file join [file dirname [file normalize [info script]]] eco_swaps.tcl]
+  set swaps [kfit_threshold_swaps $block]
+
+  set still_missed [kfit_misses]
+  if {$swaps && (!$still_missed || !$::env(KFIT_ECO_REROUTE))} {
+    # No wire changed, and this session read parasitics from a file, so the
+    # database keeps the router's patches.
+    kfit_check_unextracted
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    utl::info FLW 952 "$swaps threshold swaps, no new routing; the swapped database is written."
+    if {$still_missed} {
+      utl::warn FLW 953 "Margins are still missed, and KFIT_ECO_REROUTE=0 keeps the wires as routed."
+    }
+    exit
+  }
+  if {$still_missed && !$::env(KFIT_ECO_REROUTE)} {
+    utl::warn FLW 953 "Margins are still missed, and KFIT_ECO_REROUTE=0 keeps the wires as routed."
     file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
     exit
   }

@@ -41,12 +41,13 @@ FLOW_ROUTE_MEMORY_GB ?= 56
 
 # Setup repair at global route works on the worst tenth of the endpoints, which
 # sets the WNS, and leaves the rest to the repair on the routed database.
-# Global-route parasitics read better than extraction at the ends of the
-# spread: r07 read hold at FF +14.8 ps at global route and +7.3 ps extracted,
-# and the split clock gates' enable nets within the 0.32 ns slew limit at
-# global route and up to 0.353 ns extracted. So the repairs at global route
-# aim 8 ps above the hold margin of 15 ps and keep 15% off the slew limit.
-FLOW_GRT_OVERRIDES ?= TNS_END_PERCENT=10 HOLD_SLACK_MARGIN=23 SLEW_MARGIN=15
+# The split clock gates' enable nets met the 0.32 ns slew limit at global
+# route in r07 and reached 0.353 ns extracted, so the design-rule repair at
+# global route keeps 15% off the limit. Hold is repaired to the 15 ps
+# margin: a margin of 23 ps (r07 read FF hold +14.8 ps at global route and
+# +7.3 ps extracted) found 11,419 endpoints to repair at global route in
+# r09, against 562 under 15 ps on r07's extracted wires, and was dropped.
+FLOW_GRT_OVERRIDES ?= TNS_END_PERCENT=10 SLEW_MARGIN=15
 
 FLOW_STAGE = $(FLOW_DIR)/stage.sh
 
@@ -111,7 +112,7 @@ FLOW_ECO_STEPS = $(if $(filter 1,$(FLOW_ECO)),run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl
 
 repair: $(if $(FLOW_ONLY),,route)
 	$(FLOW_STAGE) eco $(FLOW_RESULTS) $(FLOW_RESULTS)/6_1_fill.odb "DESIGN TIMING ROUTING ECO" \
-	  "$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc" -- \
+	  "$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_swaps.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc" -- \
 	  $(call FLOW_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) $(FLOW_ECO_STEPS)
 
 final: $(if $(FLOW_ONLY),,repair)
@@ -152,7 +153,7 @@ eco-swap: $(if $(FLOW_ONLY),,final) kit-check
 
 eco-repair: $(if $(FLOW_ONLY),,eco-swap)
 	$(FLOW_STAGE) eco $(ECO_RESULTS) $(ECO_RESULTS)/6_1_fill.odb "DESIGN TIMING ROUTING ECO" \
-	  "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc $(ECO_INPUTS)" -- \
+	  "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_swaps.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc $(ECO_INPUTS)" -- \
 	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) \
 	  run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
