@@ -87,14 +87,14 @@ if {$::env(KFIT_ECO_STEP) eq "repair"} {
     # database keeps the router's patches.
     kfit_check_unextracted
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
-    utl::info FLW 952 "$swaps threshold swaps, no new routing; the swapped database is written."
+    utl::info FLW 960 "$swaps threshold swaps, no new routing; the swapped database is written."
     if {$still_missed} {
-      utl::warn FLW 953 "Margins are still missed, and KFIT_ECO_REROUTE=0 keeps the wires as routed."
+      utl::warn FLW 961 "Margins are still missed, and KFIT_ECO_REROUTE=0 keeps the wires as routed."
     }
     exit
   }
   if {$still_missed && !$::env(KFIT_ECO_REROUTE)} {
-    utl::warn FLW 953 "Margins are still missed, and KFIT_ECO_REROUTE=0 keeps the wires as routed."
+    utl::warn FLW 961 "Margins are still missed, and KFIT_ECO_REROUTE=0 keeps the wires as routed."
     file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
     exit
   }

@@ -93,7 +93,7 @@ proc kfit_slew_swaps {block} {
         incr pins
         continue
       }
-      utl::error FLW 954 "Slew report line not understood: $line"
+      utl::error FLW 962 "Slew report line not understood: $line"
     }
     incr pins
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $found] -filter "direction == output"] {
@@ -106,7 +106,7 @@ proc kfit_slew_swaps {block} {
     }
   }
   if {$pins == 0} {
-    utl::error FLW 954 "[sta::max_slew_violation_count] slew misses counted, none read from the report."
+    utl::error FLW 962 "[sta::max_slew_violation_count] slew misses counted, none read from the report."
   }
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
