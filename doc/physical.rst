@@ -451,8 +451,10 @@ Hand-off views
 ``make views`` writes the views of the block into ``build/views``, from
 ``6_final.odb`` or from the database that ``VIEWS_ODB`` names.
 ``scripts/views.sh`` runs ``scripts/views.tcl`` once for each view or corner,
-and takes a list of steps (``gds lef verilog SS FF func shift``) when only
-some are wanted.
+and takes a list of steps (``gds lef verilog SS TT FF func shift``) when only
+some are wanted. ``make views`` writes the frozen database's views into
+``build/views/frozen``; ``make views-eco`` writes the ECO database's into
+``build/views/eco``, extracted and timed on the updated kit.
 
 .. list-table::
    :header-rows: 1
@@ -465,15 +467,16 @@ some are wanted.
      - abstract with every occupied layer blocked
    * - ``kfit.v``
      - netlist without fill, decap and tap cells
-   * - ``kfit_SS.spef``, ``kfit_FF.spef``
-     - parasitics from OpenRCX with the kit's rules
-   * - ``kfit_SS.lib``, ``kfit_FF.lib``
+   * - ``kfit_SS.spef``, ``kfit_TT.spef``, ``kfit_FF.spef``
+     - parasitics from OpenRCX with the kit's rules (the updated rules for
+       the ECO database)
+   * - ``kfit_SS.lib``, ``kfit_TT.lib``, ``kfit_FF.lib``
      - timing models of the functional mode
    * - ``kfit_func.sdc``, ``kfit_shift.sdc``
      - constraints of each mode as read on the layout, clocks propagated
 
-- The kit's rules hold a single model, so the max RC at SS and the min RC at
-  FF are the same extraction, as in the flow's final report. A database
+- The kit's rules hold a single model, so the SPEF files of the three
+  corners are the same extraction, as in the flow's final report. A database
   without routes gets SPEF estimated from placement, with a warning.
 - Each timing model is written in a session with only its own corner's
   Liberty. With both corners loaded, the FF model took the SS clock to
@@ -520,23 +523,40 @@ Flow and checks
      - clock tree, table clocks, repair
      - ``4_cts.odb``
    * - ``grt``
-     - global routing with repair of the worst tenth of the setup endpoints
-       and of hold
+     - global routing with repair of the design rules 15% inside the slew
+       limit, of the worst tenth of the setup endpoints and of hold
      - ``5_1_grt.odb``
    * - ``route``
      - detailed routing, fill cells
      - ``5_route.odb``
-   * - ``eco``
-     - repair on the extracted routed database where setup or hold is
-       missed (``flow/eco.tcl``); ``FLOW_ECO=0`` passes the database on
+   * - ``repair``
+     - extraction of the routed database in a session of its own; where it
+       misses a margin or a slew or capacitance limit, faster thresholds for
+       the drivers of slew misses (``flow/eco_swaps.tcl``), which need no new
+       wire; buffers and an incremental route only with
+       ``KFIT_ECO_REROUTE=1`` (``flow/eco.tcl``); ``FLOW_ECO=0`` passes the
+       database on
      - ``6_1_fill.odb``
    * - ``final``
      - final report, extraction, GDS
      - ``6_final.odb``, ``6_final.gds``
+   * - ``eco-swap``
+     - kit-update ECO: copy of the frozen ``6_final.odb`` as
+       ``5_0_start.odb``, every banned instance swapped in place for the
+       same cell in an allowed threshold (``flow/kit_swap.tcl``)
+     - ``eco/5_route.odb``
+   * - ``eco-repair``
+     - the ``repair`` stage on the updated kit: its layer RC, extraction
+       rules and banned cells, margins of 10 ps setup and 5 ps hold
+     - ``eco/6_1_fill.odb``
+   * - ``eco``
+     - final report, extraction and GDS on the updated kit, utilization and
+       banned-cell count
+     - ``eco/6_final.odb``, ``eco/6_final.gds``
 
 Every stage runs at 8 threads pinned to CPUs 7 to 14 (``FLOW_CORES``,
 ``FLOW_CPUS``) and keeps the database of each step. Detailed routing and the
-ECO stage run at 10 threads on CPUs 5 to 14 (``FLOW_ROUTE_CORES``,
+repair stages run at 10 threads on CPUs 5 to 14 (``FLOW_ROUTE_CORES``,
 ``FLOW_ROUTE_CPUS``). The router's memory follows the routed data rather
 than its threads: on the r06 database it held 12.2, 24.7 and 29.8 GB at 10,
 20 and 30% of its first pass with 4 threads, and 14.5, 27.1 and 31.9 GB with
@@ -549,6 +569,31 @@ successful run: the previous stage's database, the stage's own scripts, the
 ``DESIGN`` section and the stage's own section of ``flow/config.mk``, and
 the make command. Dates play no part. ``FLOW_ONLY=1`` runs one stage on the
 results at hand, without its upstream stages.
+
+Repair on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global-route parasitics read better than extraction at both ends of the
+spread. In r07 the enable nets of the split clock gates met the 0.32 ns slew
+limit at global route and reached 0.353 ns extracted, and hold at FF read
++14.8 ps at global route against +7.3 ps extracted. The design-rule repair
+at global route therefore keeps 15% off the slew limit. A hold margin of
+23 ps at global route was tried in r09 and dropped: it found 11,419
+endpoints to repair there, against the 562 that missed 15 ps on r07's
+extracted wires, so it would have bought the 562 with some 11,000 buffers.
+
+The ``repair`` stage reads the extracted routed database. What it may change
+without new wires comes first: the driver of a net that misses the slew
+limit takes a faster threshold of the same cell, which shares its footprint
+and pins. Hold has no such repair: on r09's clock tree database the 40 worst
+hold paths at FF held 12 data cells, all RVT, the slowest threshold, and 29
+of them ran from one flop straight into the next. Buffers need new routing,
+and the router then works on the whole die: on r07 the incremental route of
+578 hold and 32 slew buffers took the full route's memory (44.6 GB), stopped
+three times with DRT-1231 on nets that the repair had not touched, and was
+given up after 3 h 29 min (run r08 record). That branch therefore runs only
+with ``KFIT_ECO_REROUTE=1``, and the specification's hold margin of 15 ps
+stays open.
 
 ``make flow-check`` holds the placed database to the plan:
 
