@@ -11,15 +11,17 @@ on ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, with seven SRAMs.
 
 ![routed layout, signal metal M2 to M7](runs/routed.png)
 
-The design is **not signed off**. Run r07 rebuilt it from an empty build
-folder and `signoff run --record` ran on its final database: every check of
-function, logic, timing, layout and the decks passes except the slew limit
-on 54 enable pins of the split clock gates (electrical), which stands in
-`signoff/pending`. The verdict of that run read `SIGNOFF FAIL` only because
-eight pending rows of r06 had become stale (each "nothing fails under the
-pending row"); those rows are removed. Our own clock tree limits and the
-specification's hold margin are missed as well. The routed database went on
-to GDS without the ECO stage's repair (`FLOW_ECO=0`).
+The design is **not signed off**. The last full sign-off record is of run
+r07, which was rebuilt from an empty build folder and run through `signoff
+run --record`: every check of function, logic, timing, layout and the
+decks passes except the slew limit on 54 enable pins of the split clock
+gates (electrical), which stands in `signoff/pending`. Our own clock tree
+limits and the specification's hold margin are missed as well. The fix of
+the slew miss (a slew margin in the repair at global route, and faster
+thresholds for the drivers of any slew miss left on the routed wires) is
+committed and is being rebuilt in run r09 (`runs/r09_rebuild.rst`). The
+kit-update ECO stages, their sign-off configuration and the hand-off views
+are written, and have not yet run on a frozen database that passes.
 
 ## Targets and results
 
@@ -69,22 +71,29 @@ The run records are in `runs/` (`runs/r07_closure.rst` for r07), and
 
 ## Open items
 
-- Slew on the enable pins of the split clock gates (54 pins at SS). The
-  enable of one gate now reaches up to 80 copies; its net needs buffering at
-  the split or a repair with a slew margin after the tree.
-- Clock tree limits: insertion 404 ps against 400, skew 152 ps against 114.
-  Five structures were tried (runs/r07_closure.rst); the worst pair is a
-  flop launching into a clock gate's enable, since the gate's pin is clocked
-  ahead of its flops.
-- Hold at FF is +7.3 ps against the specification's 15 ps margin. The ECO
-  stage's repair branch now works past RSZ-0074 but its reroute has not run
-  to its end, because it reroutes on the whole die with the full route's
-  memory; r07 passed the database on unrepaired.
-- The `check_floorplan.py --final` run inside r07's sign-off failed on chain 7
-  (its walk stopped at more than eight hold buffers on one link); the walk
-  was deepened after the run and passes on the same database.
-- The kit-update ECO: the update is applied by script (`make kit-update`,
-  `make kit-check`, `make banned-count`), the ECO itself is not started.
+- Slew on the enable pins of the split clock gates (54 pins at SS in r07).
+  The repair at global route now keeps 15% off the slew limit, and the
+  repair stage on the routed database gives the driver of any net still
+  over the limit a faster threshold of the same layout, without new wires
+  (`flow/eco_swaps.tcl`; on r07's wires that left no slew miss, run r08
+  record). Sign-off of the rebuilt database (r09) has not run yet.
+- Clock tree limits: insertion 404 ps against 400, skew 152 ps against 114
+  (r07). Five structures were tried (runs/r07_closure.rst); the worst pair
+  is a flop launching into a clock gate's enable, since the gate's pin is
+  clocked ahead of its flops.
+- Hold at FF is +7.3 ps (r07) against the specification's 15 ps margin;
+  sign-off passes at 0. Only new buffers can add hold here, and their
+  incremental route runs over the whole die: on r07 it stopped three times
+  with DRT-1231 on untouched nets and was given up after 3 h 29 min (run r08
+  record). The repair stage therefore adds buffers only with
+  `KFIT_ECO_REROUTE=1`. A higher hold margin at global route (23 ps) found
+  11,419 endpoints to repair and was dropped (run r09 record).
+- The kit-update ECO (`make eco`, `signoff/kfit_eco.toml`, `make
+  frozen-check`, `make banned-count`, `make views-eco`) has not run to its
+  end. A timing probe of r07 on the updated kit read setup at SS +18.2 ps
+  and hold at FF +8.6 ps, and `make banned-count` on r07 counted 33 SLVT
+  scan flops, 0 xp33 and 0 three-input stack cells (run r08 record).
+- Release 1.0 is not cut: it needs both sign-off runs to pass.
 - CI took 35 minutes at the last landing, over the 20-minute aim.
 
 ## Layout of the repository
@@ -117,16 +126,26 @@ make place         # detailed placement
 make cts           # clock gate split, clock tree and repair
 make grt           # global route and repair
 make route         # detailed route and fill cells (needs 56 GB of memory and swap)
-make final         # ECO stage, final report and GDS (FLOW_ECO=0 skips the repair)
-make signoff       # everything from a clean checkout, then signoff run and our own checks
-make views         # hand-off views in build/views (GDS, LEF, netlist, SPEF, Liberty, SDC)
+make final         # repair on the routed database, final report and GDS
+                   # (FLOW_ECO=0 skips the repair; KFIT_ECO_REROUTE=1 lets it add buffers and reroute)
+make eco           # kit-update ECO on a copy of the frozen database: swap, repair, final report, GDS
+make signoff       # everything from a clean checkout, both signoff runs and our own checks
+make views         # hand-off views of the frozen database in build/views/frozen
+make views-eco     # hand-off views of the ECO database in build/views/eco, on the updated kit
 make kit-check     # the kit update applied into build/kit and checked against the kit
-make banned-count  # banned-cell count of a database (BANNED_ODB=...)
+make banned-count  # banned-cell count of a database by class (BANNED_ODB=...)
+make frozen-check  # macros and supply shapes of the ECO database against its start
 ```
 
+Each own check has a fault case that it must fail on: `make
+flow-check-faults`, `scan-shift-fault`, `kit-check-fault`,
+`banned-count-fault`, `frozen-check-fault` and `views-fault`.
+
 `make ci` is what `.ci/run` calls. `make signoff` runs `signoff run
-signoff/kfit.toml` (every check, both modes, every corner) and then our own
-checks: the scan shift simulation, the four-state Icarus run, the clock tree
+signoff/kfit.toml` and `signoff run signoff/kfit_eco.toml` (every check,
+both modes, every corner) and then our own checks: the scan shift simulation, the four-state Icarus run, the clock tree
 limits, the SLVT share, and utilization, pin edges, chains and wire layers
-of the routed database. The block is flat, so there is no flat-timing
+of the routed database; on the ECO database the same checks but the
+four-state run, the banned-cell count and the frozen macro and grid check
+(`make eco-checks`). The block is flat, so there is no flat-timing
 script. `build/` should be a link to a scratch folder outside the checkout.
