@@ -68,3 +68,37 @@ FF (13.8 to 14.9 ps, with the margin raised to 20 ps for the trial) held 12
 data cells, all RVT, the slowest threshold, and 29 of the 40 ran from a
 flop straight into the next. A slower threshold therefore has nothing to
 swap, and only the slew swap stays in ``flow/eco_swaps.tcl``.
+
+Detailed routing, not finished
+------------------------------
+
+Detailed routing started at about 20:40, after its own pin access, at 10
+threads. Its passes ran much slower than r07's, whose seven passes took
+2 h 21 min in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time
+     - violations after it
+     - router's peak
+   * - 0
+     - 1 h 9 min
+     - 36,248 (r07: 35,864)
+     - 44.3 GB
+   * - 1
+     - 1 h 39 min
+     - 4,036
+     - 47.3 GB
+   * - 2
+     - 21 min for its first 30%
+     - 3,317 at 30%
+     - -
+
+The machine's memory and swap in use peaked at 48.0 GB (sampled every 20 s);
+the swap file was not touched by 23:22. The router ran at 10 threads near
+full use throughout (981% CPU), so the slower passes are not swapping. The
+working session had to end during the third pass, which stops the run; the databases up
+to global route (``5_1_grt.odb``) stand in the build folder, and the next
+run starts from detailed routing.

@@ -19,7 +19,10 @@ gates (electrical), which stands in `signoff/pending`. Our own clock tree
 limits and the specification's hold margin are missed as well. The fix of
 the slew miss (a slew margin in the repair at global route, and faster
 thresholds for the drivers of any slew miss left on the routed wires) is
-committed and is being rebuilt in run r09 (`runs/r09_rebuild.rst`). The
+committed. Run r09 rebuilt the design with it through global routing; its
+detailed route was slower than r07's (passes of 1 h 9 min and 1 h 39 min)
+and was stopped in its third pass with 4,036 violations after the second
+(`runs/r09_rebuild.rst`). The
 kit-update ECO stages, their sign-off configuration and the hand-off views
 are written, and have not yet run on a frozen database that passes.
 
@@ -76,7 +79,8 @@ The run records are in `runs/` (`runs/r07_closure.rst` for r07), and
   repair stage on the routed database gives the driver of any net still
   over the limit a faster threshold of the same layout, without new wires
   (`flow/eco_swaps.tcl`; on r07's wires that left no slew miss, run r08
-  record). Sign-off of the rebuilt database (r09) has not run yet.
+  record). r09 has not reached sign-off, so the fix is not yet shown by
+  `signoff`.
 - Clock tree limits: insertion 404 ps against 400, skew 152 ps against 114
   (r07). Five structures were tried (runs/r07_closure.rst); the worst pair
   is a flop launching into a clock gate's enable, since the gate's pin is

@@ -26,6 +26,7 @@ figure that the run did not reach.
 | r07 | detailed route 0 violations (2 h 21 min, 48.9 GB), GDS, sign-off (extracted) | +0.052 | 0 | +0.007 | 0 | 0 router; drc 0 beyond stock rules | 23,287 cells, 1,931 tables | [r07](r07_closure.rst) |
 | r08 | repair on r07's routed database, stopped in the incremental route (DRT-1231 three times, 3 h 29 min, 47.4 GB) | +0.052 (extracted, before repair) | 0 | +0.007 extracted; +0.015 after hold repair, not routed | - | - | - | [r08](r08_eco.rst) |
 | r09 | global route with repair, slew margin 15% | +0.011 | 0 | +0.015 | 0 | - | - | [r09](r09_rebuild.rst) |
+| r09 | detailed route stopped in its third pass (4,036 violations after the second; passes of 1 h 9 min and 1 h 39 min; 48.0 GB) | - | - | - | - | - | - | [r09](r09_rebuild.rst) |
 
 Runs r01 to r05 are of 2026-12-23 and r06 to r09 of 2026-12-24, all on the RTL
 at two lanes; r06 and later have the carry-save multiplier. The bench figures of
