@@ -53,10 +53,13 @@ ECO_CHECKS = scan-shift clock-tree slvt-share final-floorplan
 signoff-eco-run:
 	signoff run signoff/kfit_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
+# Every check runs, whatever the verdict of the others.
 eco-checks:
-	$(MAKE) -k $(ECO_CHECKS) FINAL_ODB=$(ECO_ODB) KFIT_SCAN_BUILD=build/scan_shift/eco
-	$(MAKE) banned-count BANNED_ODB=$(ECO_ODB)
-	$(MAKE) frozen-check FROZEN_ODB=$(ECO_ODB)
+	status=0; \
+	$(MAKE) -k $(ECO_CHECKS) FINAL_ODB=$(ECO_ODB) KFIT_SCAN_BUILD=build/scan_shift/eco || status=1; \
+	$(MAKE) banned-count BANNED_ODB=$(ECO_ODB) || status=1; \
+	$(MAKE) frozen-check FROZEN_ODB=$(ECO_ODB) || status=1; \
+	exit $$status
 
 # SCAN SHIFT
 SCAN_CPUS ?= 0-3

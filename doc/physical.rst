@@ -561,7 +561,12 @@ repair stages run at 10 threads on CPUs 5 to 14 (``FLOW_ROUTE_CORES``,
 than its threads: on the r06 database it held 12.2, 24.7 and 29.8 GB at 10,
 20 and 30% of its first pass with 4 threads, and 14.5, 27.1 and 31.9 GB with
 10. The route of r07 grew to 48.9 GB, more than this 48 GB machine holds,
-and finished on a swap file (run r07 record). ``scripts/route_memory.sh``
+and finished on a swap file (run r07 record). Neither of the two
+allocator settings that we tried lowers it: two malloc arenas held 13.4 GB
+at 10% with 10 threads, and jemalloc 12.7 GB at 10% with 4 threads (run
+r10 record), so the memory is the router's data and not fragmentation. No
+thread count therefore lets a 48 GB machine route the block without swap.
+``scripts/route_memory.sh``
 therefore stops the stage before the router when memory and swap together
 hold less than 56 GB (``FLOW_ROUTE_MEMORY_GB``). ``flow/stage.sh`` runs a
 stage only when the content of its inputs has changed since its last
