@@ -2,17 +2,17 @@ name,figure,value
 kfit,bench_lanes,2
 kfit,bench_latency_cycles,252
 kfit,bench_triplets_per_window,56
-kfit,cell_area_um2,23287.3
+kfit,cell_area_um2,23290.8
 kfit,core_area_um2,39612.4
 kfit,die_area_um2,41673.2
 kfit,excepted_endpoints,1136
 kfit,exceptions,20
-kfit,hold_slack_ns,0.007304
+kfit,hold_slack_ns,0.007436
 kfit,max_delays_ns,11.1364
 kfit,period_ns,1.1364
-kfit,power_mw,60.6829
-kfit,setup_slack_ns,0.051615
+kfit,power_mw,60.685
+kfit,setup_slack_ns,0.051189
 kfit,synth_cells,137999
 kfit,timed_endpoints,86705
 kfit,triplets_short_of_cap,0
-kfit,wire_length_um,604473
+kfit,wire_length_um,604404
