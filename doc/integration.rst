@@ -22,8 +22,10 @@ block at 0.7 V nominal. Timing is judged at the slow (SS, 0.63 V, 100 C),
 typical and fast (FF, 0.77 V, 0 C) corners. Release 1.0 consists of the
 frozen database and the database of the ECO that absorbs the kit update. The ECO keeps the outline,
 the pins, the tables and the power grid, so what follows on placing,
-connecting and powering the block holds for both. Timing and power figures
-are of run r07 and will change with the ECO.
+connecting and powering the block holds for both. Positions, clock arrivals
+and the grid are given for the final database of run r07, whose floorplan,
+pins and grid run r10 rebuilt unchanged. The handed-over figures below are
+of run r10.
 
 Ports
 -----
@@ -254,9 +256,9 @@ file                                   contents                       read back
                                        layer blocked                  every pin
 ``kfit.v``                             netlist without fill, decap    the module, and no physical cell
                                        and tap cells
-``kfit_SS.spef``, ``kfit_FF.spef``     OpenRCX extraction with the    read into the session, where a name
+``kfit_SS.spef`` (TT, FF)              OpenRCX extraction with the    read into the session, where a name
                                        kit's rules                    that matches nothing stops the step
-``kfit_SS.lib``, ``kfit_FF.lib``       timing models of the           the cell and its ``clk`` pin
+``kfit_SS.lib`` (TT, FF)               timing models of the           the cell and its ``clk`` pin
                                        functional mode
 ``kfit_func.sdc``, ``kfit_shift.sdc``  constraints of each mode as    read in ``sta`` on the netlist and
                                        read on the layout, clocks     both SPEF files alone, with the
@@ -268,39 +270,68 @@ Liberty, because with both corners loaded the fast model took the slow
 clock to output. The models come from a copy of the functional constraints
 without the driving cell, because the model would otherwise count the BUFx4
 on ``clk`` into every arc. The kit's extraction rules hold one model, so the
-two SPEF files are the same extraction. There is no timing model of the
+three SPEF files are the same extraction. There is no timing model of the
 shift mode, which is timed on the netlist with its SPEF and
 ``kfit_shift.sdc``.
 
 The LEF blocks M1 to M9 over the bounding box of the block's shapes, from
 the die's lower left corner to the full width and y = 171.194 um, so the
 top routes nothing across the block (LEF written from the final database
-of r07).
+of r07). In r10, ``make views-eco`` wrote and read back every view of the
+ECO database on the updated kit's extraction rules and layer RC.
+
+Handed-over figures
+-------------------
+
+Both databases come from run r10 (2026-12-25, commit ``f0b95c9``), the
+frozen one on the original kit and the ECO one on the updated kit. Slacks
+are the worst of ``signoff run`` on extracted parasitics with the locked
+limits, 5% OCV and the stated uncertainties, in ps.
+
+========================================== ======================== ========================
+figure                                     frozen database          ECO database
+========================================== ======================== ========================
+setup, func, SS / TT / FF                  +51.2 / +326.7 / +373.2  +18.3 / +314.9 / +371.3
+hold, func and shift, SS / TT / FF         +20.3 / +18.5 / +7.4     +20.4 / +19.0 / +11.3
+setup, shift, SS                           +3,263                   +3,245
+static IR drop, VDD / VSS (workload)       1.57% / 1.59%            1.57% / 1.59%
+banned cells of the kit update             33 SLVT scan flops       0
+cells in the final netlist                 152,897                  152,897
+utilization, routed / after placement      64.07% / 55.93%          64.07%
+SLVT share                                 4.0%                     4.0%
+``clk`` insertion, SS                      301.2 to 406.0           308.2 to 414.4
+``clk`` skew, SS                           152.9                    154.9
+``pclk`` insertion and skew, SS            67.3 to 83.9, 9.5        68.0 to 84.8, 9.7
+========================================== ======================== ========================
+
+The clock figures come from ``scripts/clock_tree.tcl`` on each database's
+extracted wires, the cell count and SLVT share from
+``scripts/slvt_share.tcl``, utilization from ``scripts/utilization.tcl``
+and the banned-cell count from ``make banned-count``.
 
 Known limitations and open items
 --------------------------------
 
-These are as of run r07. The figures will be updated after the next run.
-
-- The block is not signed off. The slew on 54 enable pins of the split
-  clock gates reaches 0.353 ns at SS against 0.32 ns, in both modes. The
-  enable of one gate reaches up to 80 copies, and its net needs buffering
-  at the split or a repair with a slew margin after the tree.
-- The clock trees miss our own limits: insertion 300.9 to 404.2 ps against
-  400 ps, skew 152.0 ps against 114 ps, the worst pair a flop launching
-  into a clock gate's enable. Sign-off timing passes with them.
-- Hold at FF closes with +7.3 ps, against the 15 ps margin of the
-  specification. The ECO stage's repair has not run to its end, and r07
-  went to GDS without it.
-- The block holds about 138,000 synthesized cells (137,999 in r07) against
-  the 50,000 of the plan. The area recovery in the specification (about 17%
-  of the cell area) is the first job after release 1.0 and will come with
-  an outline of its own, so a later release will not fit this footprint.
+- Neither database is signed off. One net (``net6871``, 89 loads on a
+  BUFx8 that placement repair inserted) misses the slew limit of 0.32 ns:
+  26 inputs at FF (worst 0.329 ns) on the frozen database, and 26 at SS,
+  23 at TT and 41 at FF (worst 0.336 ns) on the ECO database. Every other
+  check of both sign-off runs passes.
+- The clock trees miss our own limits: insertion up to 406 ps against
+  400 ps and skew 152.9 ps against 114 ps on the frozen database, the worst
+  pair a flop launching into a clock gate's enable. Sign-off timing passes
+  with them.
+- Hold at FF closes with +7.4 ps on the frozen database, against the
+  15 ps margin of the specification; the ECO database reads +11.3 ps. The
+  top should not rely on more hold margin inside the block than these.
+- The block holds about 138,000 synthesized cells against the 50,000 of
+  the plan. The area recovery in the specification (about 17% of the cell
+  area) is the first job after release 1.0 and will come with an outline
+  of its own, so a later release will not fit this footprint.
 - The kit update bans AOI and OAI cells with three-input stacks, which we
   read narrowly as the cells with an input group of three. The banned-cell
-  count (``make banned-count``) on the final database of r07 finds none of
-  those and no xp33 cell, but 33 SLVT scan flops, which the ECO must swap
-  back. A wider reading would also ban AOI211 and AOI221, of which the
-  database holds 377, and those have no allowed twin of the same function.
-- The kit-update ECO itself has not started, so the ECO database of release
-  1.0 does not exist yet.
+  count finds none of those and no xp33 cell on either database, and the 33
+  SLVT scan flops of the frozen database are swapped to LVT in the ECO. A
+  wider reading would also ban AOI211 and AOI221, of which r07's database
+  held 377, and those have no allowed twin of the same function.
+- Release 1.0 is not cut while the slew item is open.

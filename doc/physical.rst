@@ -600,6 +600,15 @@ given up after 3 h 29 min (run r08 record). That branch therefore runs only
 with ``KFIT_ECO_REROUTE=1``, and the specification's hold margin of 15 ps
 stays open.
 
+In r10 the enable nets of the split gates met the slew limit on the
+extracted wires, so the margin at global route cured them. One other net
+then missed at FF: ``net6871``, 89 loads on a BUFx8 from placement repair,
+with 35 inputs over 0.32 ns. Its SLVT flavour left 26, at 0.329 ns at most,
+and the updated kit's heavier wires take it over the limit at every corner
+of the ECO database. The flow sets no fanout limit, so such a net is
+judged only by its estimated slew until the wires are extracted. A fanout
+limit before global routing is the fix for the next run from placement.
+
 ``make flow-check`` holds the placed database to the plan:
 
 - ``scripts/check_placed.tcl`` reads each mode's constraints on the placed

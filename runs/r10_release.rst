@@ -24,7 +24,7 @@ repeatable at a fixed thread count. This machine is faster than r09's.
      - figures
    * - synthesis
      - 5 min 39 s (Yosys)
-     - 138,006 cells
+     - 138,006 cells in Yosys's count (137,999 in sign-off's)
    * - floorplan
      - 2 min 46 s
      - as r09
@@ -214,3 +214,65 @@ and the clock tree FAIL::
 
     clock clk insertion 301.2 to 406.0 ps, sink spread 104.7 ps, skew 152.9 ps (limits 400, 114)
     clock pclk insertion 67.3 to 83.9 ps, sink spread 16.5 ps, skew 9.5 ps (limits 400, 114)
+
+Sign-off of the ECO database
+----------------------------
+
+The first start of ``signoff run signoff/kfit_eco.toml`` also read the
+pending list before its slew rows were written, and was stopped after its
+layout export; the second gave::
+
+    OPEN  electrical   7 of 13 items passed, 643 s
+            fail slew/func/SS: 26 pins over; worst _161214_/A 0.3267 ns (at most 0.32), _160332_/A 0.3267 ns (at most 0.32)
+            fail slew/func/TT: 23 pins over; worst _161214_/A 0.3235 ns (at most 0.32), _160332_/A 0.3234 ns (at most 0.32)
+            fail slew/func/FF: 41 pins over; worst _161214_/A 0.3362 ns (at most 0.32), _160332_/A 0.336 ns (at most 0.32)
+    SIGNOFF OPEN kfit_eco (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+(the shift mode's three items read the same). The ``frozen`` check passed
+(11 of 11, 33 cells resized, none added, moved or removed), and so did
+equivalence, the RTL comparison, the gate-level bench, mutants, DRC and LVS
+on the updated kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen database
+     - ECO database
+   * - setup at SS / TT / FF (func)
+     - +51.2 / +326.7 / +373.2 ps
+     - +18.3 / +314.9 / +371.3 ps
+   * - hold at SS / TT / FF
+     - +20.3 / +18.5 / +7.4 ps
+     - +20.4 / +19.0 / +11.3 ps
+   * - setup at SS (shift)
+     - +3.26 ns
+     - +3.25 ns
+   * - power on the workload
+     - 60.7 mW
+     - 60.9 mW
+   * - IR drop, VDD / VSS
+     - 1.57% / 1.59%
+     - 1.57% / 1.59%
+   * - banned cells
+     - 33
+     - 0
+
+Our own checks on the ECO database (``make eco-checks``): scan shift
+simulation PASS (8 chains), SLVT share 4.0% PASS (6,095 cells),
+``check_floorplan.py --final`` PASS, banned-cell count 0 PASS, frozen macro
+and grid check PASS, and the clock tree FAIL (insertion 308.2 to 414.4 ps,
+skew 154.9 ps). The first ``make eco-checks`` stopped after the clock
+tree's fail without running the last two, so the target now runs every
+check whatever the others give. ``make views-eco`` wrote and read back the
+GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of both
+modes on the updated kit (``VIEWS PASS``).
+
+Open after r10
+--------------
+
+- The slew of ``net6871`` on both databases: a fanout limit before global
+  routing, from the next run from placement.
+- The clock tree limits and the hold margin of 15 ps at FF, as before.
+- A whole sign-off run of the frozen database with the current pending
+  list, ``signoff run --release`` on both configurations, and release 1.0.

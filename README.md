@@ -11,52 +11,58 @@ on ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, with seven SRAMs.
 
 ![routed layout, signal metal M2 to M7](runs/routed.png)
 
-The design is **not signed off**. The last full sign-off record is of run
-r07, which was rebuilt from an empty build folder and run through `signoff
-run --record`: every check of function, logic, timing, layout and the
-decks passes except the slew limit on 54 enable pins of the split clock
-gates (electrical), which stands in `signoff/pending`. Our own clock tree
-limits and the specification's hold margin are missed as well. The fix of
-the slew miss (a slew margin in the repair at global route, and faster
-thresholds for the drivers of any slew miss left on the routed wires) is
-committed. Run r09 rebuilt the design with it through global routing; its
-detailed route was slower than r07's (passes of 1 h 9 min and 1 h 39 min)
-and was stopped in its third pass with 4,036 violations after the second
-(`runs/r09_rebuild.rst`). The
-kit-update ECO stages, their sign-off configuration and the hand-off views
-are written, and have not yet run on a frozen database that passes.
+The design is **not signed off**, and release 1.0 is not cut. Run r10
+rebuilt it from an empty build folder (commit `f0b95c9`, 2026-12-25) and
+ran `signoff run --record` on both databases. Every check of function,
+logic, timing, layout and the decks passes on both, except the slew limit
+on one net (`net6871`, a buffer that placement repair put on 89 loads): 26
+inputs over 0.32 ns at FF on the frozen database, and at every corner on
+the ECO database, whose kit update adds wire capacitance. The ECO run gave
+SIGNOFF OPEN with that item in `signoff/pending`. The frozen run gave
+SIGNOFF FAIL, because it started with two stale rows of r07 in the pending
+list; with them removed, its electrical check reads OPEN (`runs/r10_release.rst`).
+Our own clock tree limits and the specification's hold margin of 15 ps at
+FF, which three attempts have missed, stand in the pending list as well.
+The kit-update ECO has run: the banned cells are gone, setup at SS keeps
++18.3 ps on the updated kit, and the outline, pins, tables and grid of the
+frozen database are unchanged.
 
 ## Targets and results
 
-All figures are of run r07 (2026-12-24, flow scripts as of commit
-`0877569`, final stage with `FLOW_ECO=0`), from `signoff run signoff/kfit.toml
--j 14 --record` on extracted parasitics unless the row names our own script.
+Figures are of run r10 (2026-12-25, flow scripts of commit `f0b95c9`),
+from `signoff run signoff/kfit.toml --record` on the frozen database and
+`signoff run signoff/kfit_eco.toml --record` on the ECO database, both on
+extracted parasitics, unless the row names our own script.
 
-| target | limit | result |
-|---|---|---|
-| `clk` setup at SS, 0.63 V, 100 C, 5% OCV | 880 MHz (1.1364 ns), 30 ps kept for the kit update | +51.6 ps (func and shift) |
-| hold at FF | 0, and 15 ps kept by the specification | +7.3 ps at FF, +19.7 ps at SS |
-| scan shift mode, both clocks 10 ns | met | setup +3.27 ns, hold +7.3 ps |
-| timing checks (slack, clocks, corners, parasitics, sdc, constrained, exceptions) | pass | all pass |
-| electrical | pass | capacitance and port buffers pass; slew fails on 54 clock gate enable pins (0.353 ns against 0.32 ns) |
-| triplets per 88-cycle window (`LANES` = 2) | 56 | 56 (bench `test=workload`) |
-| fixed latency | at most 264 cycles | 252 cycles (bench) |
-| bench, coverage, mutants | every run passes; 90% lines and branches | 15 of 15; 100% lines, 99.0% branches; mutants 28 of 30 and 17 of 20 |
-| gate-level bench, equivalence, RTL comparison | pass | pass |
-| utilization after scan and global placement | 56% | 55.93% (`scripts/utilization.tcl`); 64.06% routed |
-| outline | 1.4:1, fixed at RTL freeze | die 241.542 x 172.53 um (41,673 um2), core 235.494 x 168.21 um |
-| cells | limits file | 137,999 synthesized, 152,863 placed |
-| SLVT share | at most 35% of cells | 4.0% (`scripts/slvt_share.tcl`) |
-| routing | signals on M1 to M7, no router violation | M2 to M7, 604 mm; 0 violations; routing rules pass |
-| static IR drop | at most 2% per rail | 1.59% (11.1 mV) at 60.7 mW on the workload |
-| DRC, LVS | no class of error beyond a stock block's | pass |
-| clock tree (`scripts/clock_tree.tcl`) | insertion under 400 ps, skew under 114 ps | insertion 300.9 to 404.2 ps, skew 152.0 ps |
-| scan shift simulation (`scripts/scan_shift.sh`) | every chain shifts | 8 of 8 chains, no mismatch |
-| pins, chains, wire layers (`scripts/check_floorplan.py --final`) | plan | pass (after the chain walk was deepened; see below) |
-| four-state run (`scripts/four_state.sh`) | no unknown control output | pass |
+| target | limit | frozen database (original kit) | ECO database (updated kit) |
+|---|---|---|---|
+| `clk` setup at SS, 0.63 V, 100 C, 5% OCV | 880 MHz (1.1364 ns); 30 ps kept on the frozen design for the update | +51.2 ps (func) | +18.3 ps (func) |
+| setup at TT and FF (func) | met | +326.7 ps, +373.2 ps | +314.9 ps, +371.3 ps |
+| hold (func and shift) | met at every corner; 15 ps at FF kept by the specification | FF +7.4 ps, TT +18.5 ps, SS +20.3 ps | FF +11.3 ps, TT +19.0 ps, SS +20.4 ps |
+| scan shift mode, both clocks 10 ns | met | setup +3.26 ns at SS, hold as func | setup +3.25 ns at SS, hold as func |
+| timing checks (slack, clocks, corners, parasitics, sdc, constrained, exceptions) | pass | all pass | all pass |
+| electrical | pass | capacitance and port buffers pass; slew fails on 26 inputs of one net at FF (0.329 ns against 0.32 ns) | slew fails on the same net at SS (26, 0.327 ns), TT (23) and FF (41, 0.336 ns) |
+| static IR drop, workload activity | at most 2% per rail | VDD 1.57%, VSS 1.59% (11.1 mV) | VDD 1.57%, VSS 1.59% (11.1 mV) |
+| banned cells of the kit update (`make banned-count`) | 0 on the ECO database | 33 SLVT scan flops | 0 |
+| outline, pins, tables, grid kept by the ECO | unchanged | - | `[frozen]` passes; `make frozen-check`: 7 macros and 119,045 supply shapes equal the start |
+| triplets per 88-cycle window (`LANES` = 2) | 56 | 56 (bench `test=workload`) | same RTL |
+| fixed latency | at most 264 cycles | 252 cycles (bench) | same RTL |
+| bench, coverage, mutants | every run passes; 90% lines and branches | 15 of 15; 100% lines, 99.0% branches; mutants 93.3% (28 of 30), control 85% (17 of 20) | 15 of 15; coverage and mutants as frozen |
+| gate-level bench, equivalence, RTL comparison | pass | pass | pass |
+| utilization after scan and global placement | 56% | 55.93% (`scripts/utilization.tcl`); 64.07% routed | 64.07% routed |
+| outline | 1.4:1, fixed at RTL freeze | die 241.542 x 172.53 um (41,673 um2), core 235.494 x 168.21 um | same |
+| cells | limits file | 137,999 synthesized, 152,897 placed | 152,897 placed |
+| SLVT share | at most 35% of cells | 4.0% (6,128 cells) | 4.0% (6,095 cells) |
+| routing | signals on M1 to M7, no router violation | M2 to M7, 604 mm; 0 violations; routing rules pass | same wires |
+| DRC, LVS | no class of error beyond a stock block's | pass | pass |
+| clock tree (`scripts/clock_tree.tcl`) | insertion under 400 ps, skew under 114 ps | insertion 301.2 to 406.0 ps, skew 152.9 ps | insertion 308.2 to 414.4 ps, skew 154.9 ps |
+| scan shift simulation (`scripts/scan_shift.sh`) | every chain shifts | 8 of 8 chains, no mismatch | 8 of 8 chains, no mismatch |
+| pins, chains, wire layers (`scripts/check_floorplan.py --final`) | plan | pass | pass |
+| four-state run (`scripts/four_state.sh`) | no unknown control output | pass | same RTL |
 
-The run records are in `runs/` (`runs/r07_closure.rst` for r07), and
-`runs/signoff.csv` holds the recorded figures of r07.
+The run records are in `runs/` (`runs/r10_release.rst` for r10), and
+`runs/signoff.csv` holds the recorded figures of r10 for both
+configurations.
 
 ## Known items
 
@@ -65,40 +71,44 @@ The run records are in `runs/` (`runs/r07_closure.rst` for r07), and
   the sorter keeps and merges two lists. The RTL stays at two tails for
   release 1.0, and the area recovery estimated in the specification ("RTL
   freeze and size", about 17% of the cell area) is the first job after it.
-- Detailed routing needs about 49 GB whatever its thread count (r07: 48.9 GB
-  at 10 threads, 2 h 21 min). This 48 GB machine finished it on a 32 GB swap
-  file made by hand; the route stage stops early below 56 GB of memory and
-  swap (`scripts/route_memory.sh`).
+- Detailed routing needs about 47 GB whatever its thread count or memory
+  allocator (r10: 47.2 GB at 10 threads, 2 h 44 min; trials at 4 threads
+  and with jemalloc or two malloc arenas held as much). This 48 GB machine
+  finished it on a 32 GB swap file made by hand, and the route stage stops
+  early below 56 GB of memory and swap (`scripts/route_memory.sh`). A
+  machine without swap cannot route the block.
 - At one lane the triplet cap is 27, not the 29 of the requirements (see
   the specification, "Triplet cap and throughput"); the design uses two lanes.
+- The kit update's ban of AOI and OAI cells with three-input stacks is read
+  as the cells with an input group of three. A wider reading would also ban
+  AOI211 and AOI221, which the database holds (377 in r07) and which have
+  no allowed cell of the same function (integration notes, "Known
+  limitations and open items").
 
 ## Open items
 
-- Slew on the enable pins of the split clock gates (54 pins at SS in r07).
-  The repair at global route now keeps 15% off the slew limit, and the
-  repair stage on the routed database gives the driver of any net still
-  over the limit a faster threshold of the same layout, without new wires
-  (`flow/eco_swaps.tcl`; on r07's wires that left no slew miss, run r08
-  record). r09 has not reached sign-off, so the fix is not yet shown by
-  `signoff`.
-- Clock tree limits: insertion 404 ps against 400, skew 152 ps against 114
-  (r07). Five structures were tried (runs/r07_closure.rst); the worst pair
-  is a flop launching into a clock gate's enable, since the gate's pin is
-  clocked ahead of its flops.
-- Hold at FF is +7.3 ps (r07) against the specification's 15 ps margin;
-  sign-off passes at 0. Only new buffers can add hold here, and their
-  incremental route runs over the whole die: on r07 it stopped three times
-  with DRT-1231 on untouched nets and was given up after 3 h 29 min (run r08
-  record). The repair stage therefore adds buffers only with
-  `KFIT_ECO_REROUTE=1`. A higher hold margin at global route (23 ps) found
-  11,419 endpoints to repair and was dropped (run r09 record).
-- The kit-update ECO (`make eco`, `signoff/kfit_eco.toml`, `make
-  frozen-check`, `make banned-count`, `make views-eco`) has not run to its
-  end. A timing probe of r07 on the updated kit read setup at SS +18.2 ps
-  and hold at FF +8.6 ps, and `make banned-count` on r07 counted 33 SLVT
-  scan flops, 0 xp33 and 0 three-input stack cells (run r08 record).
-- Release 1.0 is not cut: it needs both sign-off runs to pass.
-- CI took 35 minutes at the last landing, over the 20-minute aim.
+- Slew on `net6871`: 26 inputs at FF over 0.32 ns (worst 0.329 ns) on the
+  frozen database, and 26 at SS, 23 at TT and 41 at FF (worst 0.336 ns) on
+  the ECO database. Its driver is a BUFx8 that placement repair put on 89
+  loads, and the repair on the routed wires already gave it the fastest
+  threshold. The flow sets no fanout limit, so the next run needs one (or
+  a split of this net) before global routing. The slew misses of r07, on
+  the enables of the split clock gates, are gone since the repair at global
+  route keeps 15% off the limit.
+- Clock tree limits: insertion 406 ps against 400, skew 153 ps against 114
+  (r10, frozen database). Five structures were tried (runs/r07_closure.rst);
+  the worst pair is a flop launching into a clock gate's enable, since the
+  gate's pin is clocked ahead of its flops.
+- Hold at FF is +7.4 ps on the frozen database (r10) against the
+  specification's 15 ps margin; sign-off passes at 0. Three attempts have
+  missed it: buffers with an incremental route over the whole die (stopped
+  three times with DRT-1231 on untouched nets, run r08), a 23 ps margin at
+  global route (11,419 endpoints to repair, run r09), and slower thresholds
+  (the worst hold paths hold only RVT cells or none, run r09). The ECO
+  database reads +11.3 ps, since the update's wires are heavier.
+- Release 1.0 is not cut, and `signoff run --release` was not run, since
+  both databases have the open slew item.
+- CI took 49 minutes at the last landing, over the 20-minute aim.
 
 ## Layout of the repository
 
