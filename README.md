@@ -71,10 +71,10 @@ configurations.
   the sorter keeps and merges two lists. The RTL stays at two tails for
   release 1.0, and the area recovery estimated in the specification ("RTL
   freeze and size", about 17% of the cell area) is the first job after it.
-- Detailed routing needs about 47 GB whatever its thread count or memory
-  allocator (r10: 47.2 GB at 10 threads, 2 h 44 min; trials at 4 threads
-  and with jemalloc or two malloc arenas held as much). This 48 GB machine
-  finished it on a 32 GB swap file made by hand, and the route stage stops
+- Detailed routing needs about 47 GB (r10: 47.2 GB at 10 threads, 2 h 44
+  min). Fewer threads or another allocator barely change it: at 10% of the
+  first pass, 4 threads, two malloc arenas and jemalloc held 12.2 to 13.4 GB
+  against 14.5 GB at 10 threads. This 48 GB machine finished it on a 32 GB swap file made by hand, and the route stage stops
   early below 56 GB of memory and swap (`scripts/route_memory.sh`). A
   machine without swap cannot route the block.
 - At one lane the triplet cap is 27, not the 29 of the requirements (see
