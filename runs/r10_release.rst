@@ -175,9 +175,13 @@ pending list of this commit (the SS rows removed, an FF row for the net),
 
     OPEN  electrical   11 of 13 items passed, 451 s
 
-A whole run with that list was not repeated for time, so the verdict of
-such a run (expected SIGNOFF OPEN) is not on record. Its figures went to
-``runs/signoff.csv``:
+A second whole run with that list (``signoff run signoff/kfit.toml -j 12
+--record``, 25 minutes) then gave the same figures and::
+
+    OPEN  electrical   11 of 13 items passed
+    SIGNOFF OPEN kfit (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures went to ``runs/signoff.csv``:
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +270,9 @@ skew 154.9 ps). The first ``make eco-checks`` stopped after the clock
 tree's fail without running the last two, so the target now runs every
 check whatever the others give. ``make views-eco`` wrote and read back the
 GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of both
-modes on the updated kit (``VIEWS PASS``).
+modes on the updated kit (``VIEWS PASS``). ``make views`` did the same for
+the frozen database on the original kit, and ``make views-fault`` saw each
+of the 7 read-back checks fail on its case.
 
 Open after r10
 --------------
@@ -274,5 +280,4 @@ Open after r10
 - The slew of ``net6871`` on both databases: a fanout limit before global
   routing, from the next run from placement.
 - The clock tree limits and the hold margin of 15 ps at FF, as before.
-- A whole sign-off run of the frozen database with the current pending
-  list, ``signoff run --release`` on both configurations, and release 1.0.
+- ``signoff run --release`` on both configurations, and release 1.0.

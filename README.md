@@ -18,9 +18,9 @@ logic, timing, layout and the decks passes on both, except the slew limit
 on one net (`net6871`, a buffer that placement repair put on 89 loads): 26
 inputs over 0.32 ns at FF on the frozen database, and at every corner on
 the ECO database, whose kit update adds wire capacitance. The ECO run gave
-SIGNOFF OPEN with that item in `signoff/pending`. The frozen run gave
-SIGNOFF FAIL, because it started with two stale rows of r07 in the pending
-list; with them removed, its electrical check reads OPEN (`runs/r10_release.rst`).
+SIGNOFF OPEN with that item in `signoff/pending`, and so did a second run
+on the frozen database (the first had started with two stale rows of r07 in
+the pending list and gave SIGNOFF FAIL; `runs/r10_release.rst`).
 Our own clock tree limits and the specification's hold margin of 15 ps at
 FF, which three attempts have missed, stand in the pending list as well.
 The kit-update ECO has run: the banned cells are gone, setup at SS keeps

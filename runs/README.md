@@ -28,8 +28,8 @@ figure that the run did not reach.
 | r09 | global route with repair, slew margin 15% | +0.011 | 0 | +0.015 | 0 | - | - | [r09](r09_rebuild.rst) |
 | r09 | detailed route stopped in its third pass (4,036 violations after the second; passes of 1 h 9 min and 1 h 39 min; 48.0 GB) | - | - | - | - | - | - | [r09](r09_rebuild.rst) |
 | r10 | global route with repair, slew margin 15% (every stage as r09) | +0.011 | 0 | +0.015 | 0 | - | - | [r10](r10_release.rst) |
-| r10 | detailed route 0 violations (2 h 44 min, 47.2 GB), repair (1 threshold swap), GDS, sign-off of the frozen database (extracted) | +0.051 | 0 | +0.007 | 0 | 0 router; drc passes (74,938 markers of stock rules) | 23,291 cells, 1,931 tables | [r10](r10_release.rst) |
-| r10 | kit-update ECO (33 SLVT scan flops swapped in place), sign-off on the updated kit (extracted) | +0.018 | 0 | +0.011 | 0 | 0 router; drc passes (74,938 markers of stock rules) | 23,450 cells, 1,931 tables | [r10](r10_release.rst) |
+| r10 | detailed route 0 violations (2 h 44 min, 47.2 GB), repair (1 threshold swap), GDS, sign-off of the frozen database (extracted, SIGNOFF OPEN) | +0.051 | 0 | +0.007 | 0 | 0 router; drc passes (74,938 markers of stock rules) | 23,291 cells, 1,931 tables | [r10](r10_release.rst) |
+| r10 | kit-update ECO (33 SLVT scan flops swapped in place), sign-off on the updated kit (extracted, SIGNOFF OPEN) | +0.018 | 0 | +0.011 | 0 | 0 router; drc passes (74,938 markers of stock rules) | 23,450 cells, 1,931 tables | [r10](r10_release.rst) |
 
 Runs r01 to r05 are of 2026-12-23, r06 to r09 of 2026-12-24 and r10 of 2026-12-25, all on the RTL
 at two lanes; r06 and later have the carry-save multiplier. The bench figures of
