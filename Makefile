@@ -40,8 +40,9 @@ ci: model-test bench-check four-state flow-check early
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 OWN_CHECKS = four-state scan-shift clock-tree slvt-share final-floorplan
 
+# The two sign-off runs go side by side (25 minutes each in r10).
 signoff: final eco
-	$(MAKE) -k signoff-run signoff-eco-run $(OWN_CHECKS) eco-checks
+	$(MAKE) -k -j2 signoff-run signoff-eco-run $(OWN_CHECKS) eco-checks
 
 signoff-run:
 	signoff run signoff/kfit.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)

@@ -30,24 +30,30 @@ FLOW_MAKE_WITH = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_OVERRIDES)
 FLOW_MAKE = $(call FLOW_MAKE_WITH,$(FLOW_CPUS),$(FLOW_CORES))
 
-# Detailed routing is the longest stage and runs alone, so it gets more
-# threads. Its memory follows the routed data, not the threads: 12.2, 24.7
-# and 29.8 GB at 10, 20 and 30% of the first pass with 4 threads, against
-# 14.5, 27.1 and 31.9 GB with 10. The whole route of r07 peaked at 49 GB,
-# so the stage checks for 56 GB of memory and swap before it starts.
-FLOW_ROUTE_CORES ?= 10
-FLOW_ROUTE_CPUS ?= 5-14
+# Detailed routing is the longest stage and runs alone, so it gets all but
+# one core. Its memory follows the routed data more than the threads: 12.2,
+# 24.7 and 29.8 GB at 10, 20 and 30% of the first pass with 4 threads,
+# against 14.5, 27.1 and 31.9 GB with 10. The whole route of r07 peaked at
+# 49 GB and r10's at 47.2 GB (10 threads, 2 h 44 min), so the stage checks
+# for 56 GB of memory and swap before it starts.
+FLOW_ROUTE_CORES ?= 14
+FLOW_ROUTE_CPUS ?= 1-14
 FLOW_ROUTE_MEMORY_GB ?= 56
 
 # Setup repair at global route works on the worst tenth of the endpoints, which
 # sets the WNS, and leaves the rest to the repair on the routed database.
-# The split clock gates' enable nets met the 0.32 ns slew limit at global
-# route in r07 and reached 0.353 ns extracted, so the design-rule repair at
-# global route keeps 15% off the limit. Hold is repaired to the 15 ps
+# The global-route estimate reads the slew of long nets low against the
+# extracted wires: the split clock gates' enable nets met the 0.32 ns limit
+# at global route in r07 and reached 0.353 ns extracted, and with a margin of
+# 15% r10's net6871 (a BUFx8 on 89 loads) read 237 ps at global route
+# against 320 ps on the extracted wires of the flow (329 ps in sign-off at
+# FF), 35% more. The design-rule repair at global route keeps 30% off the
+# limit: on r10's global-route database that adds 37 buffers on 25 nets and
+# takes the worst pin of net6871 to 77 ps. Hold is repaired to the 15 ps
 # margin: a margin of 23 ps (r07 read FF hold +14.8 ps at global route and
 # +7.3 ps extracted) found 11,419 endpoints to repair at global route in
 # r09, against 562 under 15 ps on r07's extracted wires, and was dropped.
-FLOW_GRT_OVERRIDES ?= TNS_END_PERCENT=10 SLEW_MARGIN=15
+FLOW_GRT_OVERRIDES ?= TNS_END_PERCENT=10 SLEW_MARGIN=30
 
 FLOW_STAGE = $(FLOW_DIR)/stage.sh
 
