@@ -33,7 +33,21 @@ early: gplace
 floorplan-check: flow-check
 
 # CI: model, bench and mutants, flow through global placement, early sign-off, floorplan targets
-ci: model-test bench-check four-state flow-check early
+# The bench part runs beside the flow, on the cores that the flow leaves.
+CI_FUNCTION_TARGETS ?= bench-check four-state
+CI_FLOW_TARGETS ?= flow-check early
+CI_FUNCTION_CPUS ?= 0-6
+CI_FUNCTION_LOG = build/ci_function.log
+
+ci: model-test
+	mkdir -p build
+	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) --no-print-directory SIGNOFF_CORES=7 $(CI_FUNCTION_TARGETS) \
+	  > $(CI_FUNCTION_LOG) 2>&1 & function=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory $(CI_FLOW_TARGETS) || status=1; \
+	wait $$function || { status=1; echo "CI FAIL: $(CI_FUNCTION_TARGETS) (log below)"; }; \
+	echo "=== $(CI_FUNCTION_LOG)"; cat $(CI_FUNCTION_LOG); \
+	exit $$status
 
 # SIGN-OFF
 # Every check runs, whatever the verdict of the others (make -k).
