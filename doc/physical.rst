@@ -523,7 +523,7 @@ Flow and checks
      - clock tree, table clocks, repair
      - ``4_cts.odb``
    * - ``grt``
-     - global routing with repair of the design rules 15% inside the slew
+     - global routing with repair of the design rules 30% inside the slew
        limit, of the worst tenth of the setup endpoints and of hold
      - ``5_1_grt.odb``
    * - ``route``
@@ -556,12 +556,14 @@ Flow and checks
 
 Every stage runs at 8 threads pinned to CPUs 7 to 14 (``FLOW_CORES``,
 ``FLOW_CPUS``) and keeps the database of each step. Detailed routing and the
-repair stages run at 10 threads on CPUs 5 to 14 (``FLOW_ROUTE_CORES``,
-``FLOW_ROUTE_CPUS``). The router's memory follows the routed data rather
+repair stages run at 14 threads on CPUs 1 to 14 (``FLOW_ROUTE_CORES``,
+``FLOW_ROUTE_CPUS``), since nothing else of the flow runs beside them; up to
+r10 they ran at 10. The router's memory follows the routed data rather
 than its threads: on the r06 database it held 12.2, 24.7 and 29.8 GB at 10,
 20 and 30% of its first pass with 4 threads, and 14.5, 27.1 and 31.9 GB with
 10. The route of r07 grew to 48.9 GB, more than this 48 GB machine holds,
-and finished on a swap file (run r07 record). Neither of the two
+and finished on a swap file (run r07 record); r11's at 14 threads peaked at
+48.8 GB, in 2 h 5 min against r10's 2 h 44 min at 10 (run r11 record). Neither of the two
 allocator settings that we tried lowers it: two malloc arenas held 13.4 GB
 at 10% with 10 threads, and jemalloc 12.7 GB at 10% with 4 threads (run
 r10 record), so the memory is the router's data and not fragmentation. No
@@ -582,7 +584,15 @@ Global-route parasitics read better than extraction at both ends of the
 spread. In r07 the enable nets of the split clock gates met the 0.32 ns slew
 limit at global route and reached 0.353 ns extracted, and hold at FF read
 +14.8 ps at global route against +7.3 ps extracted. The design-rule repair
-at global route therefore keeps 15% off the slew limit. A hold margin of
+at global route kept 15% off the slew limit from r09 on, which cleared those
+nets. In r10 a net with a wider spread came up: ``net6871``, a BUFx8 that
+placement repair put on 89 loads, read 237 ps at its worst pin at global
+route, 320 ps on the flow's extraction and 329 ps in sign-off at FF, 35%
+more than the estimate. Its wire capacitance was not the cause (18.7 fF
+estimated, 17.0 fF extracted), so the estimate underrates the resistance of
+the routed net. The repair at global route now keeps 30% off the limit. On
+r10's global-route database that margin adds 37 buffers on 25 nets and takes
+the worst pin of ``net6871`` to 77 ps (a probe session, not a run). A hold margin of
 23 ps at global route was tried in r09 and dropped: it found 11,419
 endpoints to repair there, against the 562 that missed 15 ps on r07's
 extracted wires, so it would have bought the 562 with some 11,000 buffers.
@@ -604,10 +614,17 @@ In r10 the enable nets of the split gates met the slew limit on the
 extracted wires, so the margin at global route cured them. One other net
 then missed at FF: ``net6871``, 89 loads on a BUFx8 from placement repair,
 with 35 inputs over 0.32 ns. Its SLVT flavour left 26, at 0.329 ns at most,
-and the updated kit's heavier wires take it over the limit at every corner
-of the ECO database. The flow sets no fanout limit, so such a net is
-judged only by its estimated slew until the wires are extracted. A fanout
-limit before global routing is the fix for the next run from placement.
+and the updated kit's heavier wires took it over the limit at every corner
+of the ECO database. We did not add a fanout limit, since the net's fanout
+was not the cause: its estimate read 237 ps with the extracted capacitance
+matched, so the margin at global route went to 30%, as above. In r11 the
+net kept its driver and its 89 loads, but global routing gave it another
+route: the pin that read 237 ps in r10 read 168 ps, with the driver's
+output at 144 ps in both. So r11 does not show that the margin alone cures
+such a net. The repair added 109 buffers on 53 other nets, the worst data
+pin read 224 ps at global route, and sign-off's worst slew was 0.259 ns at
+FF on the frozen database and 0.274 ns on the ECO database, 46 ps inside
+the limit (run r11 record).
 
 ``make flow-check`` holds the placed database to the plan:
 

@@ -30,8 +30,11 @@ figure that the run did not reach.
 | r10 | global route with repair, slew margin 15% (every stage as r09) | +0.011 | 0 | +0.015 | 0 | - | - | [r10](r10_release.rst) |
 | r10 | detailed route 0 violations (2 h 44 min, 47.2 GB), repair (1 threshold swap), GDS, sign-off of the frozen database (extracted, SIGNOFF OPEN) | +0.051 | 0 | +0.007 | 0 | 0 router; drc passes (74,938 markers of stock rules) | 23,291 cells, 1,931 tables | [r10](r10_release.rst) |
 | r10 | kit-update ECO (33 SLVT scan flops swapped in place), sign-off on the updated kit (extracted, SIGNOFF OPEN) | +0.018 | 0 | +0.011 | 0 | 0 router; drc passes (74,938 markers of stock rules) | 23,450 cells, 1,931 tables | [r10](r10_release.rst) |
+| r11 | global route with repair, slew margin 30% (stages before it as r10) | +0.011 | 0 | +0.015 | 0 | - | - | [r11](r11_release.rst) |
+| r11 | detailed route 0 violations (2 h 5 min at 14 threads, 48.8 GB), GDS, sign-off of the frozen database (extracted, SIGNOFF PASS) | +0.049 | 0 | +0.007 | 0 | 0 router; drc passes (74,922 markers of stock rules) | 23,300 cells, 1,931 tables | [r11](r11_release.rst) |
+| r11 | kit-update ECO (32 SLVT scan flops swapped in place), sign-off on the updated kit (extracted, SIGNOFF PASS) | +0.020 | 0 | +0.010 | 0 | 0 router; drc passes (74,922 markers of stock rules) | 23,300 cells, 1,931 tables | [r11](r11_release.rst) |
 
-Runs r01 to r05 are of 2026-12-23, r06 to r09 of 2026-12-24 and r10 of 2026-12-25, all on the RTL
+Runs r01 to r05 are of 2026-12-23, r06 to r09 of 2026-12-24 and r10 and r11 of 2026-12-25, all on the RTL
 at two lanes; r06 and later have the carry-save multiplier. The bench figures of
 the same RTL (`signoff run --only bench`, every run passing) are 56 triplets
 a window, a latency of 252 cycles and 2 lanes.
