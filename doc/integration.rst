@@ -24,8 +24,8 @@ frozen database and the database of the ECO that absorbs the kit update. The ECO
 the pins, the tables and the power grid, so what follows on placing,
 connecting and powering the block holds for both. Positions, clock arrivals
 and the grid are given for the final database of run r07, whose floorplan,
-pins and grid run r10 rebuilt unchanged. The handed-over figures below are
-of run r10.
+pins and grid runs r10 and r11 rebuilt unchanged. The handed-over figures
+below are of run r11.
 
 Ports
 -----
@@ -277,31 +277,33 @@ shift mode, which is timed on the netlist with its SPEF and
 The LEF blocks M1 to M9 over the bounding box of the block's shapes, from
 the die's lower left corner to the full width and y = 171.194 um, so the
 top routes nothing across the block (LEF written from the final database
-of r07). In r10, ``make views-eco`` wrote and read back every view of the
-ECO database on the updated kit's extraction rules and layer RC.
+of r07). On r11's databases, ``make views`` and ``make views-eco`` wrote
+and read back every view, the ECO's on the updated kit's extraction rules
+and layer RC.
 
 Handed-over figures
 -------------------
 
-Both databases come from run r10 (2026-12-25, commit ``f0b95c9``), the
-frozen one on the original kit and the ECO one on the updated kit. Slacks
+Both databases come from run r11, one ``make signoff`` from an empty build
+folder (2026-12-25, commit ``a70d39c``), the frozen one on the original kit
+and the ECO one on the updated kit. Both gave SIGNOFF PASS. Slacks
 are the worst of ``signoff run`` on extracted parasitics with the locked
 limits, 5% OCV and the stated uncertainties, in ps.
 
 ========================================== ======================== ========================
 figure                                     frozen database          ECO database
 ========================================== ======================== ========================
-setup, func, SS / TT / FF                  +51.2 / +326.7 / +373.2  +18.3 / +314.9 / +371.3
-hold, func and shift, SS / TT / FF         +20.3 / +18.5 / +7.4     +20.4 / +19.0 / +11.3
-setup, shift, SS                           +3,263                   +3,245
+setup, func, SS / TT / FF                  +48.7 / +326.6 / +373.1  +20.1 / +316.1 / +370.0
+hold, func and shift, SS / TT / FF         +20.9 / +16.8 / +6.7     +20.9 / +18.3 / +10.2
+setup, shift, SS                           +3,268                   +3,250
 static IR drop, VDD / VSS (workload)       1.57% / 1.59%            1.57% / 1.59%
-banned cells of the kit update             33 SLVT scan flops       0
-cells in the final netlist                 152,897                  152,897
-utilization, routed / after placement      64.07% / 55.93%          64.07%
+banned cells of the kit update             32 SLVT scan flops       0
+cells in the final netlist                 152,958                  152,958
+utilization, routed / after placement      64.10% / 55.93%          64.10%
 SLVT share                                 4.0%                     4.0%
-``clk`` insertion, SS                      301.2 to 406.0           308.2 to 414.4
-``clk`` skew, SS                           152.9                    154.9
-``pclk`` insertion and skew, SS            67.3 to 83.9, 9.5        68.0 to 84.8, 9.7
+``clk`` insertion, SS                      301.2 to 405.1           307.8 to 413.4
+``clk`` skew, SS                           153.0                    155.2
+``pclk`` insertion and skew, SS            67.2 to 83.5, 9.2        67.9 to 84.4, 9.4
 ========================================== ======================== ========================
 
 The clock figures come from ``scripts/clock_tree.tcl`` on each database's
@@ -312,17 +314,15 @@ and the banned-cell count from ``make banned-count``.
 Known limitations and open items
 --------------------------------
 
-- Neither database is signed off. One net (``net6871``, 89 loads on a
-  BUFx8 that placement repair inserted) misses the slew limit of 0.32 ns:
-  26 inputs at FF (worst 0.329 ns) on the frozen database, and 26 at SS,
-  23 at TT and 41 at FF (worst 0.336 ns) on the ECO database. Every other
-  check of both sign-off runs passes.
-- The clock trees miss our own limits: insertion up to 406 ps against
-  400 ps and skew 152.9 ps against 114 ps on the frozen database, the worst
+- Both databases pass ``signoff run`` (run r11). The design is still not
+  signed off in the full sense, because our own clock tree check fails and
+  the specification's hold margin is missed, as below.
+- The clock trees miss our own limits: insertion up to 405 ps against
+  400 ps and skew 153.0 ps against 114 ps on the frozen database, the worst
   pair a flop launching into a clock gate's enable. Sign-off timing passes
   with them.
-- Hold at FF closes with +7.4 ps on the frozen database, against the
-  15 ps margin of the specification; the ECO database reads +11.3 ps. The
+- Hold at FF closes with +6.7 ps on the frozen database, against the
+  15 ps margin of the specification; the ECO database reads +10.2 ps. The
   top should not rely on more hold margin inside the block than these.
 - The block holds about 138,000 synthesized cells against the 50,000 of
   the plan. The area recovery in the specification (about 17% of the cell
@@ -330,8 +330,9 @@ Known limitations and open items
   of its own, so a later release will not fit this footprint.
 - The kit update bans AOI and OAI cells with three-input stacks, which we
   read narrowly as the cells with an input group of three. The banned-cell
-  count finds none of those and no xp33 cell on either database, and the 33
-  SLVT scan flops of the frozen database are swapped to LVT in the ECO. A
+  count finds none of those and no xp33 cell on either database, and the 32
+  SLVT scan flops of the frozen database are swapped to LVT in the ECO
+  (r11). A
   wider reading would also ban AOI211 and AOI221, of which r07's database
   held 377, and those have no allowed twin of the same function.
-- Release 1.0 is not cut while the slew item is open.
+- Release 1.0 is cut from run r11 with these items open (release note).

@@ -243,3 +243,18 @@ What is open
   specification's 15 ps of hold at FF (+6.7 ps frozen, +10.2 ps ECO). Both
   stay in ``signoff/pending`` after three attempts each.
 - Detailed routing still needs memory and swap of about 49 GB.
+
+Release runs and views
+----------------------
+
+After ``make signoff``, ``signoff run --release`` ran on both
+configurations from the project's checkout with its build folder pointed
+at r11's, so that the lock was compared too (47 minutes each, side by
+side)::
+
+    SIGNOFF PASS kfit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kfit_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Beside them, ``make views`` and ``make views-eco`` wrote and read back
+every view of both databases (``VIEWS PASS``, 20 min 46 s and 19 min
+26 s), and ``make views-fault`` saw each of its 7 faulty copies fail.

@@ -1,0 +1,78 @@
+Voussoir-KFIT release 1.0
+=========================
+
+Release 1.0 is the kinematic fit engine as frozen at RTL freeze (two fit
+lanes, carry-save multiplier), laid out flat on ASAP7 at 880 MHz, and the
+same layout after the ECO that absorbs the kit update. Both databases come
+from run r11, one ``make signoff`` from an empty build folder on commit
+``a70d39c`` (2026-12-25). Later commits of the release add only records and
+documents.
+
+Contents
+--------
+
+- RTL, SRAM models, testbenches, the Python reference model and its
+  vectors, as frozen.
+- The flow (``flow/``), which rebuilds the frozen database from the RTL,
+  and the kit-update ECO (``make eco``), which starts from the frozen
+  database and never from the RTL.
+- The sign-off configurations ``signoff/kfit.toml`` and
+  ``signoff/kfit_eco.toml``, with the specification's limits unchanged, and
+  the pending list.
+- Hand-off views of the ECO database, built by ``make views-eco`` into
+  ``build/views/eco``: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF,
+  and the SDC of each mode. They are built, not committed. ``make views``
+  builds the same set for the frozen database.
+- The integration notes, the interface, the specification and the
+  physical design notes in ``doc/``.
+
+Measured
+--------
+
+All figures are of run r11 on extracted parasitics
+(``runs/r11_release.rst``). The release runs (``signoff run --release``)
+ran from the project's checkout on r11's build folder, so they also
+compared the locked limits and the figures recorded in
+``runs/signoff.csv``. Their notes say what sign-off leaves out: the DRC
+deck ran on 90 of the die's 450 windows, the SRAM views are typical only,
+so paths through the tables and their power are estimates, and the kit has
+no LVS deck or antenna rules.
+
+======================================== ========================== ==========================
+figure                                   frozen database            ECO database
+======================================== ========================== ==========================
+``signoff run --record``                 SIGNOFF PASS (27 checks)   SIGNOFF PASS (28 checks)
+``signoff run --release``                SIGNOFF PASS (29 checks)   SIGNOFF PASS (30 checks)
+setup at SS, func                        +48.7 ps                   +20.1 ps
+hold at FF                               +6.7 ps                    +10.2 ps
+worst slew (FF)                          0.259 ns                   0.274 ns
+static IR drop, VDD / VSS                1.57% / 1.59%              1.57% / 1.59%
+banned cells of the kit update           32                         0
+placed cells, SLVT share                 152,958, 4.0%              152,958, 4.0%
+utilization, routed                      64.10%                     64.10%
+``clk`` insertion, skew                  301.2 to 405.1 ps, 153.0   307.8 to 413.4 ps, 155.2
+======================================== ========================== ==========================
+
+The scan shift simulation, the final floorplan check and the SLVT share
+pass on both databases, the four-state run on the RTL, and the banned-cell
+count and the frozen macro and grid check on the ECO database. ``make
+views`` and ``make views-eco`` gave VIEWS PASS on r11's databases, and
+each view read back in the tool that uses it. ``make views-fault`` saw
+each of its 7 faulty copies fail the read-back.
+
+Open
+----
+
+- Our own clock tree check fails on both databases (insertion over 400 ps,
+  skew over 114 ps), after three attempts. The design is therefore not
+  signed off in the full sense of the requirements, although both sign-off
+  runs pass.
+- Hold at FF keeps +6.7 ps on the frozen database and +10.2 ps on the ECO
+  database against the specification's 15 ps margin, after three attempts.
+- Detailed routing needs about 49 GB, so a 48 GB machine routes the block
+  only with swap.
+- The block holds about 138,000 synthesized cells against the planned
+  50,000. The area recovery of the specification is the first job after
+  this release, with an outline of its own.
+- CI aims at 20 minutes and took 22 to 31 minutes in the last rehearsal
+  and landing.

@@ -11,57 +11,59 @@ on ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, with seven SRAMs.
 
 ![routed layout, signal metal M2 to M7](runs/routed.png)
 
-The design is **not signed off**, and release 1.0 is not cut. Run r10
-rebuilt it from an empty build folder (commit `f0b95c9`, 2026-12-25) and
-ran `signoff run --record` on both databases. Every check of function,
-logic, timing, layout and the decks passes on both, except the slew limit
-on one net (`net6871`, a buffer that placement repair put on 89 loads): 26
-inputs over 0.32 ns at FF on the frozen database, and at every corner on
-the ECO database, whose kit update adds wire capacitance. The ECO run gave
-SIGNOFF OPEN with that item in `signoff/pending`, and so did a second run
-on the frozen database (the first had started with two stale rows of r07 in
-the pending list and gave SIGNOFF FAIL; `runs/r10_release.rst`).
-Our own clock tree limits and the specification's hold margin of 15 ps at
-FF, which three attempts have missed, stand in the pending list as well.
-The kit-update ECO has run: the banned cells are gone, setup at SS keeps
-+18.3 ps on the updated kit, and the outline, pins, tables and grid of the
-frozen database are unchanged.
+Release 1.0 is run r11: one `make signoff` from an empty build folder on
+commit `a70d39c` (2026-12-25), which rebuilt the frozen design and the
+kit-update ECO and gave **SIGNOFF PASS** for both `signoff/kfit.toml`
+(frozen database, original kit) and `signoff/kfit_eco.toml` (ECO database,
+updated kit), in both modes at every corner (`runs/r11_release.rst`,
+release note in `doc/release.rst`). `signoff run --release` on both
+configurations, from this checkout on r11's build folder, gave SIGNOFF PASS
+as well (29 and 30 checks, with the lock and the recorded figures
+compared).
+
+The design is still **not signed off** in the full sense of the
+requirements, because one of our own scripts fails: the clock tree misses
+its insertion and skew limits. The specification's hold margin of 15 ps at
+FF is missed as well, while sign-off, which judges hold at 0, passes. Both
+items stand in `signoff/pending` after three attempts each.
 
 ## Targets and results
 
-Figures are of run r10 (2026-12-25, flow scripts of commit `f0b95c9`),
-from `signoff run signoff/kfit.toml --record` on the frozen database and
-`signoff run signoff/kfit_eco.toml --record` on the ECO database, both on
-extracted parasitics, unless the row names our own script.
+Figures are of run r11 (2026-12-25, commit `a70d39c`), from `signoff run
+signoff/kfit.toml --record` on the frozen database and `signoff run
+signoff/kfit_eco.toml --record` on the ECO database, both on extracted
+parasitics, unless the row names our own script.
 
 | target | limit | frozen database (original kit) | ECO database (updated kit) |
 |---|---|---|---|
-| `clk` setup at SS, 0.63 V, 100 C, 5% OCV | 880 MHz (1.1364 ns); 30 ps kept on the frozen design for the update | +51.2 ps (func) | +18.3 ps (func) |
-| setup at TT and FF (func) | met | +326.7 ps, +373.2 ps | +314.9 ps, +371.3 ps |
-| hold (func and shift) | met at every corner; 15 ps at FF kept by the specification | FF +7.4 ps, TT +18.5 ps, SS +20.3 ps | FF +11.3 ps, TT +19.0 ps, SS +20.4 ps |
-| scan shift mode, both clocks 10 ns | met | setup +3.26 ns at SS, hold as func | setup +3.25 ns at SS, hold as func |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks (lock compared from the project's checkout: LOCK PASS) | PASS, 28 checks |
+| `clk` setup at SS, 0.63 V, 100 C, 5% OCV | 880 MHz (1.1364 ns); 30 ps kept on the frozen design for the update | +48.7 ps (func) | +20.1 ps (func) |
+| setup at TT and FF (func) | met | +326.6 ps, +373.1 ps | +316.1 ps, +370.0 ps |
+| hold (func and shift) | met at every corner; 15 ps at FF kept by the specification | FF +6.7 ps, TT +16.8 ps, SS +20.9 ps | FF +10.2 ps, TT +18.3 ps, SS +20.9 ps |
+| scan shift mode, both clocks 10 ns | met | setup +3.27 ns at SS, hold as func | setup +3.25 ns at SS, hold as func |
 | timing checks (slack, clocks, corners, parasitics, sdc, constrained, exceptions) | pass | all pass | all pass |
-| electrical | pass | capacitance and port buffers pass; slew fails on 26 inputs of one net at FF (0.329 ns against 0.32 ns) | slew fails on the same net at SS (26, 0.327 ns), TT (23) and FF (41, 0.336 ns) |
+| electrical | pass | pass; worst slew 0.259 ns at FF (limit 0.32 ns) | pass; worst slew 0.274 ns at FF |
 | static IR drop, workload activity | at most 2% per rail | VDD 1.57%, VSS 1.59% (11.1 mV) | VDD 1.57%, VSS 1.59% (11.1 mV) |
-| banned cells of the kit update (`make banned-count`) | 0 on the ECO database | 33 SLVT scan flops | 0 |
+| banned cells of the kit update (`make banned-count`) | 0 on the ECO database | 32 SLVT scan flops | 0 |
 | outline, pins, tables, grid kept by the ECO | unchanged | - | `[frozen]` passes; `make frozen-check`: 7 macros and 119,045 supply shapes equal the start |
 | triplets per 88-cycle window (`LANES` = 2) | 56 | 56 (bench `test=workload`) | same RTL |
 | fixed latency | at most 264 cycles | 252 cycles (bench) | same RTL |
-| bench, coverage, mutants | every run passes; 90% lines and branches | 15 of 15; 100% lines, 99.0% branches; mutants 93.3% (28 of 30), control 85% (17 of 20) | 15 of 15; coverage and mutants as frozen |
+| bench, coverage, mutants | every run passes; 90% lines and branches | 15 of 15; 100% lines, 99.0% branches; mutants 93.3% (28 of 30), control 85% (17 of 20) | same |
 | gate-level bench, equivalence, RTL comparison | pass | pass | pass |
-| utilization after scan and global placement | 56% | 55.93% (`scripts/utilization.tcl`); 64.07% routed | 64.07% routed |
+| utilization after scan and global placement | 56% | 55.93% (`scripts/utilization.tcl`); 64.10% routed | 64.10% routed |
 | outline | 1.4:1, fixed at RTL freeze | die 241.542 x 172.53 um (41,673 um2), core 235.494 x 168.21 um | same |
-| cells | limits file | 137,999 synthesized, 152,897 placed | 152,897 placed |
-| SLVT share | at most 35% of cells | 4.0% (6,128 cells) | 4.0% (6,095 cells) |
-| routing | signals on M1 to M7, no router violation | M2 to M7, 604 mm; 0 violations; routing rules pass | same wires |
+| cells | limits file | 137,999 synthesized, 152,958 placed | 152,958 placed |
+| SLVT share | at most 35% of cells | 4.0% (6,121 cells) | 4.0% (6,089 cells) |
+| routing | signals on M1 to M7, no router violation | M2 to M7, 605 mm; 0 violations; routing rules pass | same wires |
 | DRC, LVS | no class of error beyond a stock block's | pass | pass |
-| clock tree (`scripts/clock_tree.tcl`) | insertion under 400 ps, skew under 114 ps | insertion 301.2 to 406.0 ps, skew 152.9 ps | insertion 308.2 to 414.4 ps, skew 154.9 ps |
-| scan shift simulation (`scripts/scan_shift.sh`) | every chain shifts | 8 of 8 chains, no mismatch | 8 of 8 chains, no mismatch |
+| power (workload) | reported | 60.7 mW | 60.8 mW |
+| clock tree (`scripts/clock_tree.tcl`) | insertion under 400 ps, skew under 114 ps | **fail**: insertion 301.2 to 405.1 ps, skew 153.0 ps | **fail**: insertion 307.8 to 413.4 ps, skew 155.2 ps |
+| scan shift simulation (`scripts/scan_shift.sh`) | every chain shifts | 8 of 8 chains | 8 of 8 chains |
 | pins, chains, wire layers (`scripts/check_floorplan.py --final`) | plan | pass | pass |
 | four-state run (`scripts/four_state.sh`) | no unknown control output | pass | same RTL |
 
-The run records are in `runs/` (`runs/r10_release.rst` for r10), and
-`runs/signoff.csv` holds the recorded figures of r10 for both
+The run records are in `runs/` (`runs/r11_release.rst` for r11), and
+`runs/signoff.csv` holds the recorded figures of r11 for both
 configurations.
 
 ## Known items
@@ -71,10 +73,12 @@ configurations.
   the sorter keeps and merges two lists. The RTL stays at two tails for
   release 1.0, and the area recovery estimated in the specification ("RTL
   freeze and size", about 17% of the cell area) is the first job after it.
-- Detailed routing needs about 47 GB (r10: 47.2 GB at 10 threads, 2 h 44
-  min). Fewer threads or another allocator barely change it: at 10% of the
-  first pass, 4 threads, two malloc arenas and jemalloc held 12.2 to 13.4 GB
-  against 14.5 GB at 10 threads. This 48 GB machine finished it on a 32 GB swap file made by hand, and the route stage stops
+- Detailed routing needs about 49 GB (r11: 48.8 GB at 14 threads, 2 h 5
+  min; r10: 47.2 GB at 10 threads, 2 h 44 min). Fewer threads or another
+  allocator barely change it: at 10% of the first pass, 4 threads, two
+  malloc arenas and jemalloc held 12.2 to 13.4 GB against 14.5 GB at 10
+  threads. This 48 GB machine finished it on a 32 GB swap file made by
+  hand, and the route stage stops
   early below 56 GB of memory and swap (`scripts/route_memory.sh`). A
   machine without swap cannot route the block.
 - At one lane the triplet cap is 27, not the 29 of the requirements (see
@@ -87,28 +91,24 @@ configurations.
 
 ## Open items
 
-- Slew on `net6871`: 26 inputs at FF over 0.32 ns (worst 0.329 ns) on the
-  frozen database, and 26 at SS, 23 at TT and 41 at FF (worst 0.336 ns) on
-  the ECO database. Its driver is a BUFx8 that placement repair put on 89
-  loads, and the repair on the routed wires already gave it the fastest
-  threshold. The flow sets no fanout limit, so the next run needs one (or
-  a split of this net) before global routing. The slew misses of r07, on
-  the enables of the split clock gates, are gone since the repair at global
-  route keeps 15% off the limit.
-- Clock tree limits: insertion 406 ps against 400, skew 153 ps against 114
-  (r10, frozen database). Five structures were tried (runs/r07_closure.rst);
+- Clock tree limits: insertion 405 ps against 400, skew 153 ps against 114
+  (r11, frozen database). Five structures were tried (runs/r07_closure.rst);
   the worst pair is a flop launching into a clock gate's enable, since the
   gate's pin is clocked ahead of its flops.
-- Hold at FF is +7.4 ps on the frozen database (r10) against the
+- Hold at FF is +6.7 ps on the frozen database (r11) against the
   specification's 15 ps margin; sign-off passes at 0. Three attempts have
   missed it: buffers with an incremental route over the whole die (stopped
   three times with DRT-1231 on untouched nets, run r08), a 23 ps margin at
   global route (11,419 endpoints to repair, run r09), and slower thresholds
   (the worst hold paths hold only RVT cells or none, run r09). The ECO
-  database reads +11.3 ps, since the update's wires are heavier.
-- Release 1.0 is not cut, and `signoff run --release` was not run, since
-  both databases have the open slew item.
-- CI took 49 minutes at the last landing, over the 20-minute aim.
+  database reads +10.2 ps.
+- The slew miss of r10 (`net6871`) is gone in r11, but the net kept its 89
+  loads: its new global route, not the larger margin, took it down (run
+  r11 record). Sign-off's worst slew is 46 ps inside the limit.
+- CI: a rehearsal of `.ci/run` from a clean clone with an empty HOME took
+  21 min 47 s, with the bench part and the flow sharing 7 cores while run
+  r11 held the other 8; the landing before ran the two parts one after the
+  other in 31 minutes. The aim is 20 minutes.
 
 ## Layout of the repository
 
@@ -155,9 +155,11 @@ Each own check has a fault case that it must fail on: `make
 flow-check-faults`, `scan-shift-fault`, `kit-check-fault`,
 `banned-count-fault`, `frozen-check-fault` and `views-fault`.
 
-`make ci` is what `.ci/run` calls. `make signoff` runs `signoff run
-signoff/kfit.toml` and `signoff run signoff/kfit_eco.toml` (every check,
-both modes, every corner) and then our own checks: the scan shift simulation, the four-state Icarus run, the clock tree
+`make ci` is what `.ci/run` calls; it runs the bench, coverage, mutants
+and four-state part beside the flow, on CPUs 0 to 6. `make signoff` runs
+`signoff run signoff/kfit.toml` and `signoff run signoff/kfit_eco.toml`
+side by side (every check, both modes, every corner) and then our own
+checks: the scan shift simulation, the four-state Icarus run, the clock tree
 limits, the SLVT share, and utilization, pin edges, chains and wire layers
 of the routed database; on the ECO database the same checks but the
 four-state run, the banned-cell count and the frozen macro and grid check
