@@ -34,6 +34,8 @@ floorplan-check: flow-check
 
 # CI: model, bench and mutants, flow through global placement, early sign-off, floorplan targets
 # The bench part runs beside the flow, on the cores that the flow leaves.
+# The early sign-off and the placed-design checks both read the placed
+# database and take about two minutes each, so they run side by side.
 CI_FUNCTION_TARGETS ?= bench-check four-state
 CI_FLOW_TARGETS ?= flow-check early
 CI_FUNCTION_CPUS ?= 0-6
@@ -44,7 +46,7 @@ ci: model-test
 	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) --no-print-directory SIGNOFF_CORES=7 $(CI_FUNCTION_TARGETS) \
 	  > $(CI_FUNCTION_LOG) 2>&1 & function=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory $(CI_FLOW_TARGETS) || status=1; \
+	$(MAKE) --no-print-directory -j2 -O $(CI_FLOW_TARGETS) || status=1; \
 	wait $$function || { status=1; echo "CI FAIL: $(CI_FUNCTION_TARGETS) (log below)"; }; \
 	echo "=== $(CI_FUNCTION_LOG)"; cat $(CI_FUNCTION_LOG); \
 	exit $$status
