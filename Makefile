@@ -27,7 +27,7 @@ four-state:
 	bash scripts/four_state.sh
 
 # PLACED DESIGN
-early: gplace
+early: $(if $(FLOW_ONLY),,gplace)
 	signoff run signoff/kfit.toml --early $(FLOW_OUT)/placed.odb -j $(SIGNOFF_CORES) --out build/signoff/kfit.early
 
 floorplan-check: flow-check
@@ -35,18 +35,30 @@ floorplan-check: flow-check
 # CI: model, bench and mutants, flow through global placement, early sign-off, floorplan targets
 # The bench part runs beside the flow, on the cores that the flow leaves.
 # The early sign-off and the placed-design checks both read the placed
-# database and take about two minutes each, so they run side by side.
+# database for about two minutes, so they run side by side once it is
+# written. A make -j here would reach the flow's own make, whose synthesis
+# steps must run in order.
 CI_FUNCTION_TARGETS ?= bench-check four-state
-CI_FLOW_TARGETS ?= flow-check early
+CI_PLACED_TARGET ?= gplace
+CI_CHECK_TARGET ?= flow-check
+CI_EARLY_TARGET ?= early
 CI_FUNCTION_CPUS ?= 0-6
 CI_FUNCTION_LOG = build/ci_function.log
+CI_CHECK_LOG = build/ci_flow_check.log
 
 ci: model-test
 	mkdir -p build
 	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) --no-print-directory SIGNOFF_CORES=7 $(CI_FUNCTION_TARGETS) \
 	  > $(CI_FUNCTION_LOG) 2>&1 & function=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory -j2 -O $(CI_FLOW_TARGETS) || status=1; \
+	if $(MAKE) --no-print-directory $(CI_PLACED_TARGET); then \
+	  $(MAKE) --no-print-directory FLOW_ONLY=1 $(CI_CHECK_TARGET) > $(CI_CHECK_LOG) 2>&1 & check=$$!; \
+	  $(MAKE) --no-print-directory FLOW_ONLY=1 $(CI_EARLY_TARGET) || status=1; \
+	  wait $$check || { status=1; echo "CI FAIL: $(CI_CHECK_TARGET) (log below)"; }; \
+	  echo "=== $(CI_CHECK_LOG)"; cat $(CI_CHECK_LOG); \
+	else \
+	  status=1; \
+	fi; \
 	wait $$function || { status=1; echo "CI FAIL: $(CI_FUNCTION_TARGETS) (log below)"; }; \
 	echo "=== $(CI_FUNCTION_LOG)"; cat $(CI_FUNCTION_LOG); \
 	exit $$status
