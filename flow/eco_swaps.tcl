@@ -3,12 +3,14 @@
 # The kit's SLVT, LVT and RVT cells of one function share their layout (the
 # same footprint and pins), so a swap between them needs no new routing.
 # kfit_threshold_swaps gives the driver of each net that misses the slew
-# limit a faster threshold and returns the number of cells swapped.
+# limit a faster threshold, and the launching flop of each path under the
+# hold margin a slower one, and returns the number of cells swapped.
 #
-# Hold has no such repair: on r09's clock tree database, the 40 worst hold
-# paths at FF (13.8 to 14.9 ps) held 12 data cells, all RVT, the slowest
-# threshold, and 29 of them ran from a flop straight into the next. Only
-# new buffers, and so new routing, add hold there.
+# Data cells cannot carry the hold repair: on r09's clock tree database, the
+# 40 worst hold paths at FF (13.8 to 14.9 ps) held 12 data cells, all RVT,
+# the slowest threshold, and 29 of them ran from a flop straight into the
+# next. The launching flop can: the flow builds LVT flops, and the RVT flop
+# of the same layout has a longer clock-to-output.
 #
 # Timing must be set up (libraries of every corner, SDC, parasitics) before
 # the call.
@@ -120,6 +122,109 @@ proc kfit_slew_swaps {block} {
   return $swaps
 }
 
+# HOLD SWAPS
+# The flop whose clock pin starts the data path, or "" when the path starts
+# at a port or a table.
+proc kfit_launch_flop {path_end} {
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {![get_property $pin is_register_clock]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { return "" }
+    set inst [$iterm getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} { return $inst }
+    return ""
+  }
+  return ""
+}
+
+proc kfit_hold_misses {margin} {
+  return [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max [expr {$margin - 0.001}]]
+}
+
+# A swap stands only where every path from the flop keeps the setup floor.
+# A slower flop also needs more hold at its own inputs (about 0.5 ps at SI in
+# a trial on r11), so it stands there only while the input keeps the margin,
+# or while the flop that feeds it can still go slower in the next round.
+proc kfit_hold_swaps {block} {
+  set margin $::env(KFIT_ECO_HOLD_MARGIN)
+  set setup_floor $::env(SETUP_SLACK_MARGIN)
+  set tried {}
+  set swaps 0
+  for {set round 1} {$round <= 8} {incr round} {
+    set names {}
+    foreach path_end [kfit_hold_misses $margin] {
+      set flop [kfit_launch_flop $path_end]
+      if {$flop eq "" || [dict exists $tried [$flop getName]]} continue
+      dict set tried [$flop getName] 1
+      lappend names [$flop getName]
+    }
+    if {![llength $names]} break
+
+    set round_swaps 0
+    set declined 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {[$inst isFixed] || [$inst isDoNotTouch]} continue
+      set master [[$inst getMaster] getName]
+      set target [kfit_flavour_swap $inst 1]
+      if {$target eq ""} continue
+      set cell [get_cells $name]
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      set hold_before {}
+      foreach pin $inputs {
+        lappend hold_before [get_property $pin slack_min]
+      }
+      replace_cell $cell $target
+
+      set keep 1
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $setup_floor} { set keep 0 }
+      }
+      foreach pin $inputs before $hold_before {
+        set slack [get_property $pin slack_min]
+        if {!$keep || $slack eq "" || $before eq "" || $slack >= $margin || $slack >= $before} continue
+        set feeder ""
+        set feed [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$feed ne ""} {
+          set feeder [kfit_launch_flop $feed]
+        }
+        if {$feeder eq "" || [kfit_flavour_swap $feeder 1] eq ""} {
+          set keep 0
+        }
+      }
+      if {$keep} {
+        incr round_swaps
+      } else {
+        # Tried again in the next round, since a swap of its feeder can
+        # give its inputs the room.
+        replace_cell $cell $master
+        dict unset tried $name
+        incr declined
+      }
+    }
+    incr swaps $round_swaps
+
+    # After replace_cell on flops, the incremental update has read a
+    # clock gate's scan enable at -652 ps of setup that a full update
+    # gives as met (r11), so every round ends on a full update.
+    sta::find_timing_cmd 1
+    utl::info FLW 963 [format "Hold swaps, round %d: %d launching flops, %d take a slower threshold, %d keep theirs for setup or for hold at their own inputs; hold slack %.2f, %d endpoints under %s." \
+      $round [llength $names] $round_swaps $declined [sta::worst_slack -min] [llength [kfit_hold_misses $margin]] $margin]
+    if {!$round_swaps} break
+  }
+  utl::info FLW 964 "$swaps launching flops take a slower threshold for hold."
+  return $swaps
+}
+
 proc kfit_threshold_swaps {block} {
-  return [kfit_slew_swaps $block]
+  set swaps [kfit_slew_swaps $block]
+  if {$swaps} {
+    sta::find_timing_cmd 1
+  }
+  if {[sta::worst_slack -min] < $::env(KFIT_ECO_HOLD_MARGIN)} {
+    incr swaps [kfit_hold_swaps $block]
+  }
+  return $swaps
 }
