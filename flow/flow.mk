@@ -1,5 +1,5 @@
 # SETTINGS
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 FLOW_VARIANT ?= base
 FLOW_CORES ?= 8
