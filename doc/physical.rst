@@ -532,8 +532,9 @@ Flow and checks
    * - ``repair``
      - extraction of the routed database in a session of its own; where it
        misses a margin or a slew or capacitance limit, faster thresholds for
-       the drivers of slew misses (``flow/eco_swaps.tcl``), which need no new
-       wire; buffers and an incremental route only with
+       the drivers of slew misses and slower ones for the launching flops of
+       hold misses (``flow/eco_swaps.tcl``), which need no new wire; buffers
+       and an incremental route only with
        ``KFIT_ECO_REROUTE=1`` (``flow/eco.tcl``); ``FLOW_ECO=0`` passes the
        database on
      - ``6_1_fill.odb``
@@ -600,15 +601,32 @@ extracted wires, so it would have bought the 562 with some 11,000 buffers.
 The ``repair`` stage reads the extracted routed database. What it may change
 without new wires comes first: the driver of a net that misses the slew
 limit takes a faster threshold of the same cell, which shares its footprint
-and pins. Hold has no such repair: on r09's clock tree database the 40 worst
-hold paths at FF held 12 data cells, all RVT, the slowest threshold, and 29
-of them ran from one flop straight into the next. Buffers need new routing,
-and the router then works on the whole die: on r07 the incremental route of
-578 hold and 32 slew buffers took the full route's memory (44.6 GB), stopped
-three times with DRT-1231 on nets that the repair had not touched, and was
-given up after 3 h 29 min (run r08 record). That branch therefore runs only
-with ``KFIT_ECO_REROUTE=1``, and the specification's hold margin of 15 ps
-stays open.
+and pins, and the flop that launches a path under the hold margin takes a
+slower one. Data cells cannot carry the hold repair: on r09's clock tree
+database the 40 worst hold paths at FF held 12 data cells, all RVT, the
+slowest threshold, and 29 of them ran from one flop straight into the next.
+The flow builds LVT flops, since ``ASAP7_USE_VT`` names LVT first, so the
+launching flop can still go to RVT, whose clock-to-output at FF is about
+9 ps longer (SDFHx1 into 5.8 fF: 43.3 against 53.1 ps falling, in the kit's
+Liberty). A flop
+is swapped only where every path from it keeps ``SETUP_SLACK_MARGIN`` (40
+ps) at SS, which leaves the kit update its room. A slower flop also needs
+about 0.5 ps more hold at its own scan input, so a swap that takes one of
+its inputs under the margin stands only where the flop feeding that input
+can still go slower, and the next round swaps that one. Every round ends on
+a full timing update, because after the swaps the incremental update read
+-652 ps of setup at a clock gate's scan enable that a full update gave as
+met (a probe on r11's routed database). On r11's routed database the stage
+swapped 559 flops in two rounds and took hold at FF from +6.69 to +14.89
+ps on the flow's extraction, with setup unchanged at +48.66 ps (run r12
+record). The one endpoint left under 15 ps is fed by an SDFHx2 flop that is
+RVT already.
+
+Buffers need new routing, and the router then works on the whole die: on
+r07 the incremental route of 578 hold and 32 slew buffers took the full
+route's memory (44.6 GB), stopped three times with DRT-1231 on nets that the
+repair had not touched, and was given up after 3 h 29 min (run r08 record).
+That branch therefore runs only with ``KFIT_ECO_REROUTE=1``.
 
 In r10 the enable nets of the split gates met the slew limit on the
 extracted wires, so the margin at global route cured them. One other net

@@ -229,7 +229,9 @@ frozen design, so that the ECO can resize and swap cells in place.
 - Area: the outline is sized for 56% utilization, so 44% of the core is
   whitespace for resized and added cells. The flops are LVT from synthesis
   on, but timing repair swaps some to SLVT (27 scan flops in r06's final
-  database), and the ECO must swap those back.
+  database), and the ECO must swap those back. The repair on the routed
+  database swaps others to RVT for hold (559 in run r12), which the update
+  allows.
 - Hold: the frozen design closes hold at FF with a margin of 15 ps, which
   more wire capacitance only helps.
 
@@ -273,7 +275,7 @@ comparison recoded it differently (no change of behaviour).
 
 The synthesized netlist of run r06 holds 137,582 standard cells with
 18,624 um2 of cell area, and the seven SRAMs add 1,870 um2 (Liberty areas at
-SS). This measured count is the size of release 1.0, against the plan's
+SS). This measured count is the size of releases 1.0 and 1.1, against the plan's
 estimate of about 50,000 cells.
 
 ``scripts/cells_by_unit.py`` counts the cells of the flat netlist by unit.
@@ -335,7 +337,7 @@ account for 14,572 of them (1,884 um2) and the slot read multiplexer for
 of the cell area is flops (21,173, 6,174 um2), and 7,115 of the 15,131
 inverters sit between two flops.
 
-Area recovery is the first job after release 1.0, with its own outline and
+Area recovery is the first job after release 1.1, with its own outline and
 bit-exact against the bench. The measures below keep the function and the
 schedule. Each is estimated on the r06 netlist after the ones above it, so
 no cell is counted twice. Together they remove about 28,600 cells and

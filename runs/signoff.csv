@@ -7,11 +7,11 @@ kfit,core_area_um2,39612.4
 kfit,die_area_um2,41673.2
 kfit,excepted_endpoints,1136
 kfit,exceptions,20
-kfit,hold_slack_ns,0.006694
+kfit,hold_slack_ns,0.014889
 kfit,max_delays_ns,11.1364
 kfit,period_ns,1.1364
-kfit,power_mw,60.679
-kfit,setup_slack_ns,0.048665
+kfit,power_mw,60.6629
+kfit,setup_slack_ns,0.048656
 kfit,synth_cells,137999
 kfit,timed_endpoints,86705
 kfit,triplets_short_of_cap,0
@@ -24,11 +24,11 @@ kfit_eco,core_area_um2,39612.4
 kfit_eco,die_area_um2,41673.2
 kfit_eco,excepted_endpoints,1136
 kfit_eco,exceptions,20
-kfit_eco,hold_slack_ns,0.010218
+kfit_eco,hold_slack_ns,0.01405
 kfit_eco,max_delays_ns,11.1364
 kfit_eco,period_ns,1.1364
-kfit_eco,power_mw,60.8466
-kfit_eco,setup_slack_ns,0.020125
+kfit_eco,power_mw,60.8304
+kfit_eco,setup_slack_ns,0.020132
 kfit_eco,synth_cells,137999
 kfit_eco,timed_endpoints,86705
 kfit_eco,triplets_short_of_cap,0

@@ -33,8 +33,10 @@ figure that the run did not reach.
 | r11 | global route with repair, slew margin 30% (stages before it as r10) | +0.011 | 0 | +0.015 | 0 | - | - | [r11](r11_release.rst) |
 | r11 | detailed route 0 violations (2 h 5 min at 14 threads, 48.8 GB), GDS, sign-off of the frozen database (extracted, SIGNOFF PASS) | +0.049 | 0 | +0.007 | 0 | 0 router; drc passes (74,922 markers of stock rules) | 23,300 cells, 1,931 tables | [r11](r11_release.rst) |
 | r11 | kit-update ECO (32 SLVT scan flops swapped in place), sign-off on the updated kit (extracted, SIGNOFF PASS) | +0.020 | 0 | +0.010 | 0 | 0 router; drc passes (74,922 markers of stock rules) | 23,300 cells, 1,931 tables | [r11](r11_release.rst) |
+| r12 | repair on r11's routed database with 559 launching flops swapped to RVT for hold, GDS, sign-off of the frozen database (extracted, SIGNOFF PASS) | +0.049 | 0 | +0.0149 (one endpoint under 15 ps) | 0 | 0 router; drc passes (74,922 markers of stock rules) | 23,300 cells, 1,931 tables | [r12](r12_hold_swaps.rst) |
+| r12 | kit-update ECO of r12's frozen database (32 SLVT scan flops swapped in place), sign-off on the updated kit (extracted, SIGNOFF PASS) | +0.020 | 0 | +0.0141 | 0 | 0 router; drc passes (74,922 markers of stock rules) | 23,300 cells, 1,931 tables | [r12](r12_hold_swaps.rst) |
 
-Runs r01 to r05 are of 2026-12-23, r06 to r09 of 2026-12-24 and r10 and r11 of 2026-12-25, all on the RTL
+Runs r01 to r05 are of 2026-12-23, r06 to r09 of 2026-12-24 and r10 to r12 of 2026-12-25, all on the RTL
 at two lanes; r06 and later have the carry-save multiplier. The bench figures of
 the same RTL (`signoff run --only bench`, every run passing) are 56 triplets
 a window, a latency of 252 cycles and 2 lanes.
