@@ -277,7 +277,7 @@ shift mode, which is timed on the netlist with its SPEF and
 The LEF blocks M1 to M9 over the bounding box of the block's shapes, from
 the die's lower left corner to the full width and y = 171.194 um, so the
 top routes nothing across the block (LEF written from the final database
-of r07). On r11's databases, ``make views`` and ``make views-eco`` wrote
+of r07). On r12's databases, ``make views`` and ``make views-eco`` wrote
 and read back every view, the ECO's on the updated kit's extraction rules
 and layer RC.
 

@@ -1,12 +1,19 @@
-Voussoir-KFIT release 1.0
+Voussoir-KFIT release 1.1
 =========================
 
-Release 1.0 is the kinematic fit engine as frozen at RTL freeze (two fit
+Release 1.1 is the kinematic fit engine as frozen at RTL freeze (two fit
 lanes, carry-save multiplier), laid out flat on ASAP7 at 880 MHz, and the
 same layout after the ECO that absorbs the kit update. Both databases come
-from run r11, one ``make signoff`` from an empty build folder on commit
-``a70d39c`` (2026-12-25). Later commits of the release add only records and
-documents.
+from run r12 (2026-12-25, commit ``c5845e3``). r12 took the routed database
+of run r11, which was one ``make signoff`` from an empty build folder on
+commit ``a70d39c``, and ran the repair stage on it with the hold repair of
+this release, then the finishing, the kit-update ECO and both sign-off
+runs. Later commits of the release add only records and documents.
+
+Release 1.0 was cut from run r11 itself. The wires, cells and placement of
+the two releases are the same. Release 1.1 differs in the thresholds of
+559 flops, which the repair stage swapped from LVT to RVT so that their
+paths gain hold, and which left setup at SS as it was.
 
 Contents
 --------
@@ -29,14 +36,14 @@ Contents
 Measured
 --------
 
-All figures are of run r11 on extracted parasitics
-(``runs/r11_release.rst``). The release runs (``signoff run --release``)
-ran from the project's checkout on r11's build folder, so they also
+All figures are of run r12 on extracted parasitics
+(``runs/r12_hold_swaps.rst``). The release runs (``signoff run --release``)
+ran from the project's checkout on the build folder of r12, so they also
 compared the locked limits and the figures recorded in
-``runs/signoff.csv``. Their notes say what sign-off leaves out: the DRC
-deck ran on 90 of the die's 450 windows, the SRAM views are typical only,
-so paths through the tables and their power are estimates, and the kit has
-no LVS deck or antenna rules.
+``runs/signoff.csv``. Their notes say what
+sign-off leaves out: the DRC deck ran on 90 of the die's 450 windows, the
+SRAM views are typical only, so paths through the tables and their power
+are estimates, and the kit has no LVS deck or antenna rules.
 
 ======================================== ========================== ==========================
 figure                                   frozen database            ECO database
@@ -44,7 +51,8 @@ figure                                   frozen database            ECO database
 ``signoff run --record``                 SIGNOFF PASS (27 checks)   SIGNOFF PASS (28 checks)
 ``signoff run --release``                SIGNOFF PASS (29 checks)   SIGNOFF PASS (30 checks)
 setup at SS, func                        +48.7 ps                   +20.1 ps
-hold at FF                               +6.7 ps                    +10.2 ps
+hold at FF                               +14.9 ps                   +14.1 ps
+endpoints under 15 ps of hold at FF      1                          3
 worst slew (FF)                          0.259 ns                   0.274 ns
 static IR drop, VDD / VSS                1.57% / 1.59%              1.57% / 1.59%
 banned cells of the kit update           32                         0
@@ -56,7 +64,7 @@ utilization, routed                      64.10%                     64.10%
 The scan shift simulation, the final floorplan check and the SLVT share
 pass on both databases, the four-state run on the RTL, and the banned-cell
 count and the frozen macro and grid check on the ECO database. ``make
-views`` and ``make views-eco`` gave VIEWS PASS on r11's databases, and
+views`` and ``make views-eco`` gave VIEWS PASS on r12's databases, and
 each view read back in the tool that uses it. ``make views-fault`` saw
 each of its 7 faulty copies fail the read-back.
 
@@ -64,15 +72,16 @@ Open
 ----
 
 - Our own clock tree check fails on both databases (insertion over 400 ps,
-  skew over 114 ps), after three attempts. The design is therefore not
-  signed off in the full sense of the requirements, although both sign-off
-  runs pass.
-- Hold at FF keeps +6.7 ps on the frozen database and +10.2 ps on the ECO
-  database against the specification's 15 ps margin, after three attempts.
+  skew over 114 ps), after five tree structures. The design is therefore
+  not signed off in the full sense of the requirements, although both
+  sign-off runs pass.
+- Hold at FF misses the specification's 15 ps margin at one endpoint of the
+  frozen database by 0.11 ps, and at three of the ECO database (+14.1 ps
+  at worst), after four attempts.
 - Detailed routing needs about 49 GB, so a 48 GB machine routes the block
   only with swap.
 - The block holds about 138,000 synthesized cells against the planned
   50,000. The area recovery of the specification is the first job after
   this release, with an outline of its own.
-- CI aims at 20 minutes and took 22 to 31 minutes in the last rehearsal
-  and landing.
+- CI aims at 20 minutes. A rehearsal on an idle machine took 20 min 49 s
+  and the last landing 25.5 minutes.

@@ -178,6 +178,24 @@ databases. The clock tree is the only failing check, so ``make signoff``
 ended with ``make: *** [Makefile:73: signoff] Error 2`` after running every
 target.
 
+Release runs and views
+----------------------
+
+After ``make signoff``, ``signoff run --release`` ran on both
+configurations from the project's checkout with its build folder pointed
+at r12's, so that the lock and the recorded figures were compared too
+(40 minutes each, side by side)::
+
+    SIGNOFF PASS kfit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kfit_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Then ``make views`` and ``make views-eco`` wrote and read back every view
+of both databases (``VIEWS PASS``, 16 min 42 s and 15 min 56 s, side by
+side on CPUs of their own). The frozen views time the netlist at the
+database's slacks, among them hold at FF of +14.89 ps. ``make
+views-fault`` saw each of its 7 faulty copies fail (``7 passed, 0
+failed``).
+
 What is open
 ------------
 

@@ -11,35 +11,40 @@ on ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, with seven SRAMs.
 
 ![routed layout, signal metal M2 to M7](runs/routed.png)
 
-Release 1.0 is run r11: one `make signoff` from an empty build folder on
-commit `a70d39c` (2026-12-25), which rebuilt the frozen design and the
-kit-update ECO and gave **SIGNOFF PASS** for both `signoff/kfit.toml`
-(frozen database, original kit) and `signoff/kfit_eco.toml` (ECO database,
-updated kit), in both modes at every corner (`runs/r11_release.rst`,
-release note in `doc/release.rst`). `signoff run --release` on both
-configurations, from this checkout on r11's build folder, gave SIGNOFF PASS
-as well (29 and 30 checks, with the lock and the recorded figures
-compared).
+Release 1.1 is run r12 (2026-12-25): `make signoff` on commit `c5845e3`,
+which adds a hold repair by slower launching flops to the repair stage on
+the routed database. It ran in run r11's build folder, so every stage up to
+detailed routing kept r11's database, whose inputs had not changed (r11 was
+one `make signoff` from an empty build folder on commit `a70d39c`). The
+repair, the finishing, the kit-update ECO and both sign-off runs ran again
+and gave **SIGNOFF PASS** for `signoff/kfit.toml` (frozen database,
+original kit) and `signoff/kfit_eco.toml` (ECO database, updated kit), in
+both modes at every corner (`runs/r12_hold_swaps.rst`, release note in
+`doc/release.rst`). `signoff run --release` on both configurations, from
+this checkout on that build folder, gave SIGNOFF PASS as well (29 and 30
+checks, with the lock and the recorded figures compared).
 
 The design is still **not signed off** in the full sense of the
 requirements, because one of our own scripts fails: the clock tree misses
 its insertion and skew limits. The specification's hold margin of 15 ps at
-FF is missed as well, while sign-off, which judges hold at 0, passes. Both
-items stand in `signoff/pending` after three attempts each.
+FF is missed by 0.11 ps at one endpoint (+14.9 ps), while sign-off, which
+judges hold at 0, passes. Both items stand in `signoff/pending`, after five
+tree structures and four hold attempts.
 
 ## Targets and results
 
-Figures are of run r11 (2026-12-25, commit `a70d39c`), from `signoff run
-signoff/kfit.toml --record` on the frozen database and `signoff run
-signoff/kfit_eco.toml --record` on the ECO database, both on extracted
-parasitics, unless the row names our own script.
+Figures are of run r12 (2026-12-25, commit `c5845e3`, routed database of
+run r11), from `signoff run signoff/kfit.toml --record` on the frozen
+database and `signoff run signoff/kfit_eco.toml --record` on the ECO
+database, both on extracted parasitics, unless the row names our own
+script.
 
 | target | limit | frozen database (original kit) | ECO database (updated kit) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks (lock compared from the project's checkout: LOCK PASS) | PASS, 28 checks |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks; `--release` from the project's checkout PASS, 29 checks (lock and record compared) | PASS, 28 checks; `--release` PASS, 30 checks |
 | `clk` setup at SS, 0.63 V, 100 C, 5% OCV | 880 MHz (1.1364 ns); 30 ps kept on the frozen design for the update | +48.7 ps (func) | +20.1 ps (func) |
-| setup at TT and FF (func) | met | +326.6 ps, +373.1 ps | +316.1 ps, +370.0 ps |
-| hold (func and shift) | met at every corner; 15 ps at FF kept by the specification | FF +6.7 ps, TT +16.8 ps, SS +20.9 ps | FF +10.2 ps, TT +18.3 ps, SS +20.9 ps |
+| setup at TT and FF (func) | met | +326.6 ps, +372.2 ps | +316.1 ps, +369.8 ps |
+| hold (func and shift) | met at every corner; 15 ps at FF kept by the specification | FF +14.9 ps (one endpoint under 15 ps), TT +19.5 ps, SS +20.9 ps | FF +14.1 ps (three under 15 ps), TT +19.5 ps, SS +20.9 ps |
 | scan shift mode, both clocks 10 ns | met | setup +3.27 ns at SS, hold as func | setup +3.25 ns at SS, hold as func |
 | timing checks (slack, clocks, corners, parasitics, sdc, constrained, exceptions) | pass | all pass | all pass |
 | electrical | pass | pass; worst slew 0.259 ns at FF (limit 0.32 ns) | pass; worst slew 0.274 ns at FF |
@@ -62,16 +67,18 @@ parasitics, unless the row names our own script.
 | pins, chains, wire layers (`scripts/check_floorplan.py --final`) | plan | pass | pass |
 | four-state run (`scripts/four_state.sh`) | no unknown control output | pass | same RTL |
 
-The run records are in `runs/` (`runs/r11_release.rst` for r11), and
-`runs/signoff.csv` holds the recorded figures of r11 for both
-configurations.
+The routed database's flops are 20,348 LVT, 790 RVT (559 of them swapped
+for hold in r12) and 32 SLVT. The run records are in `runs/`
+(`runs/r12_hold_swaps.rst` for r12, `runs/r11_release.rst` for the stages
+up to routing), and `runs/signoff.csv` holds the recorded figures of r12
+for both configurations.
 
 ## Known items
 
 - The block synthesizes to about 138,000 cells against the 50,000 of the
   plan, mostly because each lane has its own tail with eight multipliers and
   the sorter keeps and merges two lists. The RTL stays at two tails for
-  release 1.0, and the area recovery estimated in the specification ("RTL
+  releases 1.0 and 1.1, and the area recovery estimated in the specification ("RTL
   freeze and size", about 17% of the cell area) is the first job after it.
 - Detailed routing needs about 49 GB (r11: 48.8 GB at 14 threads, 2 h 5
   min; r10: 47.2 GB at 10 threads, 2 h 44 min). Fewer threads or another
@@ -92,23 +99,36 @@ configurations.
 ## Open items
 
 - Clock tree limits: insertion 405 ps against 400, skew 153 ps against 114
-  (r11, frozen database). Five structures were tried (runs/r07_closure.rst);
+  (r12, frozen database, as in r11). Five structures were tried (runs/r07_closure.rst);
   the worst pair is a flop launching into a clock gate's enable, since the
   gate's pin is clocked ahead of its flops.
-- Hold at FF is +6.7 ps on the frozen database (r11) against the
-  specification's 15 ps margin; sign-off passes at 0. Three attempts have
-  missed it: buffers with an incremental route over the whole die (stopped
-  three times with DRT-1231 on untouched nets, run r08), a 23 ps margin at
-  global route (11,419 endpoints to repair, run r09), and slower thresholds
-  (the worst hold paths hold only RVT cells or none, run r09). The ECO
-  database reads +10.2 ps.
+- Hold at FF is +14.9 ps on the frozen database (r12) against the
+  specification's 15 ps margin; sign-off passes at 0. The repair stage now
+  swaps the launching flops of hold misses to RVT, which took 569 endpoints
+  under 15 ps (r11, +6.7 ps) to one, 0.11 ps short; its launching flop is
+  an SDFHx2 that is RVT already, so only a buffer, and with it the
+  routed-database route, can mend it. Three earlier attempts missed more:
+  buffers with an incremental route over the whole die (stopped three times
+  with DRT-1231 on untouched nets, run r08), a 23 ps margin at global route
+  (11,419 endpoints to repair, run r09), and slower data cells (the worst
+  hold paths hold only RVT cells or none, run r09). The ECO database reads
+  +14.1 ps, with three endpoints under 15 ps.
 - The slew miss of r10 (`net6871`) is gone in r11, but the net kept its 89
   loads: its new global route, not the larger margin, took it down (run
   r11 record). Sign-off's worst slew is 46 ps inside the limit.
-- CI: a rehearsal of `.ci/run` from a clean clone with an empty HOME took
-  21 min 47 s, with the bench part and the flow sharing 7 cores while run
-  r11 held the other 8; the landing before ran the two parts one after the
-  other in 31 minutes. The aim is 20 minutes.
+- CI aims at 20 minutes and landed in 25.5 minutes last time. The flow
+  part sets its length: in a rehearsal of `.ci/run` from a clean clone with
+  an empty environment (commit `dd1cf73`, the machine idle) synthesis took
+  5 minutes, floorplan 2, global placement 10 and the early sign-off 2,
+  and the bench part finished in about 13 minutes on its own 7 cores. The
+  early sign-off and the placed-design checks now run side by side, since
+  each takes about 2 minutes on the placed database; that rehearsal took
+  20 min 49 s, but its placed-design checks stopped at once on an
+  environment variable that the flow makefile now exports. Shorter would
+  need other placement settings, and with them every database after
+  placement would change. The rehearsal of the final recipe (commit
+  `c5845e3`) passed in 31 min 39 s while r12's sign-off runs held the
+  machine.
 
 ## Layout of the repository
 
@@ -140,7 +160,7 @@ make place         # detailed placement
 make cts           # clock gate split, clock tree and repair
 make grt           # global route and repair
 make route         # detailed route and fill cells (needs 56 GB of memory and swap)
-make final         # repair on the routed database, final report and GDS
+make final         # repair on the routed database (threshold swaps for slew and hold), final report and GDS
                    # (FLOW_ECO=0 skips the repair; KFIT_ECO_REROUTE=1 lets it add buffers and reroute)
 make eco           # kit-update ECO on a copy of the frozen database: swap, repair, final report, GDS
 make signoff       # everything from a clean checkout, both signoff runs and our own checks
@@ -156,7 +176,10 @@ flow-check-faults`, `scan-shift-fault`, `kit-check-fault`,
 `banned-count-fault`, `frozen-check-fault` and `views-fault`.
 
 `make ci` is what `.ci/run` calls; it runs the bench, coverage, mutants
-and four-state part beside the flow, on CPUs 0 to 6. `make signoff` runs
+and four-state part beside the flow, on CPUs 0 to 6, and once the placed
+database is written, the early sign-off beside the placed-design checks.
+It fails when any part fails (each part's failure was tried with a target
+that does not exist). `make signoff` runs
 `signoff run signoff/kfit.toml` and `signoff run signoff/kfit_eco.toml`
 side by side (every check, both modes, every corner) and then our own
 checks: the scan shift simulation, the four-state Icarus run, the clock tree
