@@ -83,5 +83,5 @@ Open
 - The block holds about 138,000 synthesized cells against the planned
   50,000. The area recovery of the specification is the first job after
   this release, with an outline of its own.
-- CI aims at 20 minutes. A rehearsal on an idle machine took 20 min 49 s
-  and the last landing 25.5 minutes.
+- CI aims at 20 minutes. A rehearsal on the idle build machine passed in
+  20 min 1 s, and the last landing took 25.5 minutes.

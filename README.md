@@ -116,19 +116,18 @@ for both configurations.
 - The slew miss of r10 (`net6871`) is gone in r11, but the net kept its 89
   loads: its new global route, not the larger margin, took it down (run
   r11 record). Sign-off's worst slew is 46 ps inside the limit.
-- CI aims at 20 minutes and landed in 25.5 minutes last time. The flow
-  part sets its length: in a rehearsal of `.ci/run` from a clean clone with
-  an empty environment (commit `dd1cf73`, the machine idle) synthesis took
-  5 minutes, floorplan 2, global placement 10 and the early sign-off 2,
-  and the bench part finished in about 13 minutes on its own 7 cores. The
-  early sign-off and the placed-design checks now run side by side, since
-  each takes about 2 minutes on the placed database; that rehearsal took
-  20 min 49 s, but its placed-design checks stopped at once on an
-  environment variable that the flow makefile now exports. Shorter would
-  need other placement settings, and with them every database after
-  placement would change. The rehearsal of the final recipe (commit
-  `c5845e3`) passed in 31 min 39 s while r12's sign-off runs held the
-  machine.
+- CI aims at 20 minutes and landed in 25.5 minutes last time. A
+  rehearsal of `.ci/run` from a clean clone of commit `5c71c83` with an
+  empty environment, on the idle build machine, passed in 20 min 1 s. The
+  flow part sets its length: synthesis took 5 minutes, floorplan 2, global
+  placement 10 (18 min 20 s from the start), and the early sign-off and the
+  placed-design checks, which now run side by side, 1 min 41 s. The bench
+  part finished in 7 min 45 s on its own 7 cores. Shorter would need other
+  placement settings, and with them every database after placement would
+  change. Earlier rehearsals of the same day took 20 min 49 s (commit
+  `dd1cf73`, whose placed-design checks stopped at once on an environment
+  variable that the flow makefile now exports) and 31 min 39 s (commit
+  `c5845e3`, while r12's sign-off runs held the machine).
 
 ## Layout of the repository
 
