@@ -548,7 +548,7 @@ Flow and checks
      - ``eco/5_route.odb``
    * - ``eco-repair``
      - the ``repair`` stage on the updated kit: its layer RC, extraction
-       rules and banned cells, margins of 10 ps setup and 5 ps hold
+       rules and banned cells, margins of 10 ps setup and the specification's 15 ps hold
      - ``eco/6_1_fill.odb``
    * - ``eco``
      - final report, extraction and GDS on the updated kit, utilization and

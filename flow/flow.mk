@@ -134,8 +134,10 @@ final: $(if $(FLOW_ONLY),,repair)
 # RTL, and runs the frozen flow's repair and finishing steps on the updated
 # kit: its layer RC, its extraction rules and its banned cells as DONT_USE.
 # The update spends the setup margin that the frozen design kept for it, so
-# setup is repaired only below 10 ps and hold below 5 ps, the guard bands of
-# the sign-off targets.
+# setup is repaired only below 10 ps, the guard band of the sign-off target.
+# Hold keeps the specification's 15 ps at FF. On r12's ECO database three
+# launching flops to RVT, with over 700 ps of setup on their paths, met it
+# without new wires.
 ECO_VARIANT = eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/kfit/$(ECO_VARIANT)
 ECO_OUT := $(FLOW_WORK)/$(ECO_VARIANT)
@@ -149,7 +151,7 @@ ECO_MAKE_WITH = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
   LAYER_PARASITICS_FILE=$(ECO_KIT)/set_rc.tcl PRE_FINAL_REPORT_TCL=$(ECO_KIT)/set_rc.tcl \
   RCX_RULES=$(ECO_KIT)/rcx_patterns.rules KFIT_BANNED=$(ECO_KIT)/banned_cells.txt \
   KFIT_FROZEN_DB=$(FLOW_RESULTS)/6_final.odb KFIT_FROZEN_SDC=$(FLOW_RESULTS)/6_final.sdc \
-  KFIT_ECO_SETUP_MARGIN=10 KFIT_ECO_HOLD_MARGIN=5
+  KFIT_ECO_SETUP_MARGIN=10 KFIT_ECO_HOLD_MARGIN=15
 ECO_MAKE = $(call ECO_MAKE_WITH,$(FLOW_CPUS),$(FLOW_CORES))
 
 eco-swap: $(if $(FLOW_ONLY),,final) kit-check
