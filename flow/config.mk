@@ -97,7 +97,8 @@ export KFIT_ECO_SLEW_MARGIN = 10
 # Before any new routing, the stage gives the drivers of slew misses a
 # faster threshold and the launching flops of hold misses a slower one,
 # which share the cell's layout (flow/eco_swaps.tcl). A flop is swapped only
-# where its paths keep SETUP_SLACK_MARGIN at SS.
+# where its paths keep SETUP_SLACK_MARGIN at SS. A miss whose launching flop
+# is RVT already moves a clock edge instead, by a leaf buffer's threshold.
 # Repair with new routing (buffers and a whole-die incremental route) only on
 # request: on r07 that route hit DRT-1231 on untouched nets three times and
 # stopped after 3 h 29 min at 47.4 GB (runs/r08_eco.rst).

@@ -4,7 +4,9 @@
 # same footprint and pins), so a swap between them needs no new routing.
 # kfit_threshold_swaps gives the driver of each net that misses the slew
 # limit a faster threshold, and the launching flop of each path under the
-# hold margin a slower one, and returns the number of cells swapped.
+# hold margin a slower one. Where that flop has no slower twin, the leaf
+# buffer of the capturing flop takes a faster one or that of the launching
+# flop a slower one. It returns the number of cells swapped.
 #
 # Data cells cannot carry the hold repair: on r09's clock tree database, the
 # 40 worst hold paths at FF (13.8 to 14.9 ps) held 12 data cells, all RVT,
@@ -218,6 +220,93 @@ proc kfit_hold_swaps {block} {
   return $swaps
 }
 
+# CLOCK SWAPS
+# The buffer that drives the clock pin of a flop, or "".
+proc kfit_clock_buffer {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} { return "" }
+  set net [$clock getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} continue
+    set driver [$iterm getInst]
+    if {[regexp {^BUFx} [[$driver getMaster] getName]] && ![$driver isFixed] && ![$driver isDoNotTouch]} {
+      return $driver
+    }
+  }
+  return ""
+}
+
+# A miss whose launching flop has no slower threshold left takes a later
+# launch clock or an earlier capture clock, from a slower or faster twin of
+# the leaf buffer. That moves every flop on the leaf, so each swap is judged
+# on a full timing update and stands only where the endpoints under the
+# margin become fewer, the worst hold does not fall, the worst setup keeps
+# SETUP_SLACK_MARGIN (or its value before) and no slew limit is missed.
+proc kfit_clock_swaps {block} {
+  set margin $::env(KFIT_ECO_HOLD_MARGIN)
+  set setup_floor $::env(SETUP_SLACK_MARGIN)
+  set tried {}
+  set swaps 0
+  for {set trial 1} {$trial <= 20} {incr trial} {
+    set misses [kfit_hold_misses $margin]
+    if {![llength $misses]} break
+    set hold_before [sta::worst_slack -min]
+    set setup_before [sta::worst_slack -max]
+    set slews_before [sta::max_slew_violation_count]
+
+    # Capture side first, then launch side, of the worst miss not yet tried.
+    set candidate ""
+    foreach path_end $misses {
+      set endpoint [sta::sta_to_db_pin [lindex [[$path_end path] pins] 0]]
+      set launch [kfit_launch_flop $path_end]
+      set sides {}
+      if {$endpoint ne "NULL" && $endpoint ne ""} {
+        lappend sides [$endpoint getInst] -1
+      }
+      if {$launch ne ""} {
+        lappend sides $launch 1
+      }
+      foreach {flop step} $sides {
+        if {![regexp {^(DFF|SDF)} [[$flop getMaster] getName]]} continue
+        set buffer [kfit_clock_buffer $flop]
+        if {$buffer eq "" || [dict exists $tried [$buffer getName]]} continue
+        set target [kfit_flavour_swap $buffer $step]
+        if {$target eq ""} continue
+        set candidate [list $buffer $target]
+        break
+      }
+      if {$candidate ne ""} break
+    }
+    if {$candidate eq ""} break
+
+    lassign $candidate buffer target
+    set name [$buffer getName]
+    dict set tried $name 1
+    set master [[$buffer getMaster] getName]
+    set cell [get_cells $name]
+    replace_cell $cell $target
+    sta::find_timing_cmd 1
+    set hold_after [sta::worst_slack -min]
+    set setup_after [sta::worst_slack -max]
+    set misses_after [llength [kfit_hold_misses $margin]]
+    set keep [expr {$misses_after < [llength $misses] && $hold_after >= $hold_before
+      && $setup_after >= min($setup_before, $setup_floor)
+      && [sta::max_slew_violation_count] <= $slews_before}]
+    utl::info FLW 965 [format "Clock swap %s %s to %s: hold slack %.2f to %.2f, %d to %d endpoints under %s, setup slack %.2f to %.2f; %s." \
+      $name $master $target $hold_before $hold_after [llength $misses] $misses_after $margin \
+      $setup_before $setup_after [expr {$keep ? "kept" : "undone"}]]
+    if {$keep} {
+      incr swaps
+    } else {
+      replace_cell $cell $master
+      sta::find_timing_cmd 1
+    }
+  }
+  utl::info FLW 966 "$swaps clock buffers take another threshold for hold."
+  return $swaps
+}
+
 proc kfit_threshold_swaps {block} {
   set swaps [kfit_slew_swaps $block]
   if {$swaps} {
@@ -225,6 +314,9 @@ proc kfit_threshold_swaps {block} {
   }
   if {[sta::worst_slack -min] < $::env(KFIT_ECO_HOLD_MARGIN)} {
     incr swaps [kfit_hold_swaps $block]
+  }
+  if {[sta::worst_slack -min] < $::env(KFIT_ECO_HOLD_MARGIN)} {
+    incr swaps [kfit_clock_swaps $block]
   }
   return $swaps
 }
