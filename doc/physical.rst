@@ -533,7 +533,8 @@ Flow and checks
      - extraction of the routed database in a session of its own; where it
        misses a margin or a slew or capacitance limit, faster thresholds for
        the drivers of slew misses and slower ones for the launching flops of
-       hold misses (``flow/eco_swaps.tcl``), which need no new wire; buffers
+       hold misses, then leaf clock buffers for hold misses whose launching
+       flop is RVT already (``flow/eco_swaps.tcl``), which need no new wire; buffers
        and an incremental route only with
        ``KFIT_ECO_REROUTE=1`` (``flow/eco.tcl``); ``FLOW_ECO=0`` passes the
        database on
@@ -621,6 +622,22 @@ swapped 559 flops in two rounds and took hold at FF from +6.69 to +14.89
 ps on the flow's extraction, with setup unchanged at +48.66 ps (run r12
 record). The one endpoint left under 15 ps is fed by an SDFHx2 flop that is
 RVT already.
+
+Such an endpoint moves a clock edge instead. Its capturing flop
+(``u_event.g_half[0].invm_store[11]``) sits behind the event store's clock
+gate and is clocked 34 ps after the launching flop at FF, so the leaf
+buffer of the capturing flop takes a faster threshold, or that of the
+launching flop a slower one. Each such swap moves every flop on the leaf,
+so it is judged on a full timing update and stands only where the endpoints
+under the margin become fewer, the worst hold does not fall, setup keeps
+``SETUP_SLACK_MARGIN`` (or its value before) and no slew limit is missed.
+In a probe on r12's repaired database, the gated branch's BUFx24 with eight
+flops went from LVT to SLVT and took hold at FF from +14.89 to +15.00 ps
+with no endpoint under 15 ps, setup unchanged at +48.66 ps, in one trial
+of 48 s. Run r13 made the same swap and signed off at +15.0 ps of hold at
+FF on both databases, the ECO's after three flop swaps of its own (run r13
+record). The swapped buffer drives neither end of the clock tree's worst
+pair, so the clock figures did not move.
 
 Buffers need new routing, and the router then works on the whole die: on
 r07 the incremental route of 578 hold and 32 slew buffers took the full

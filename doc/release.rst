@@ -1,19 +1,22 @@
-Voussoir-KFIT release 1.1
+Voussoir-KFIT release 1.2
 =========================
 
-Release 1.1 is the kinematic fit engine as frozen at RTL freeze (two fit
+Release 1.2 is the kinematic fit engine as frozen at RTL freeze (two fit
 lanes, carry-save multiplier), laid out flat on ASAP7 at 880 MHz, and the
 same layout after the ECO that absorbs the kit update. Both databases come
-from run r12 (2026-12-25, commit ``c5845e3``). r12 took the routed database
-of run r11, which was one ``make signoff`` from an empty build folder on
-commit ``a70d39c``, and ran the repair stage on it with the hold repair of
-this release, then the finishing, the kit-update ECO and both sign-off
-runs. Later commits of the release add only records and documents.
+from run r13 (2026-12-25), one ``make signoff`` from an empty build folder
+on commit ``e5739cf``. Later commits of the release add only records and
+documents.
 
-Release 1.0 was cut from run r11 itself. The wires, cells and placement of
-the two releases are the same. Release 1.1 differs in the thresholds of
-559 flops, which the repair stage swapped from LVT to RVT so that their
-paths gain hold, and which left setup at SS as it was.
+The wires, cells and placement are those of releases 1.0 and 1.1, since
+every stage up to routing gave r11's result again (the same databases byte
+for byte up to the clock tree, and the same wire length and router passes
+after it). Release 1.2 meets the
+specification's 15 ps of hold at FF on both databases. The frozen database
+differs from release 1.1 in one leaf clock buffer, which went from LVT to
+SLVT so that the event store's gated flops are clocked earlier. The ECO
+database also gives three more launching flops their RVT twin. Setup at SS
+is unchanged.
 
 Contents
 --------
@@ -36,9 +39,9 @@ Contents
 Measured
 --------
 
-All figures are of run r12 on extracted parasitics
-(``runs/r12_hold_swaps.rst``). The release runs (``signoff run --release``)
-ran from the project's checkout on the build folder of r12, so they also
+All figures are of run r13 on extracted parasitics
+(``runs/r13_empty_build.rst``). The release runs (``signoff run --release``)
+ran from the project's checkout on the build folder of r13, so they also
 compared the locked limits and the figures recorded in
 ``runs/signoff.csv``. Their notes say what
 sign-off leaves out: the DRC deck ran on 90 of the die's 450 windows, the
@@ -51,8 +54,7 @@ figure                                   frozen database            ECO database
 ``signoff run --record``                 SIGNOFF PASS (27 checks)   SIGNOFF PASS (28 checks)
 ``signoff run --release``                SIGNOFF PASS (29 checks)   SIGNOFF PASS (30 checks)
 setup at SS, func                        +48.7 ps                   +20.1 ps
-hold at FF                               +14.9 ps                   +14.1 ps
-endpoints under 15 ps of hold at FF      1                          3
+hold at FF                               +15.0 ps                   +15.0 ps
 worst slew (FF)                          0.259 ns                   0.274 ns
 static IR drop, VDD / VSS                1.57% / 1.59%              1.57% / 1.59%
 banned cells of the kit update           32                         0
@@ -64,7 +66,7 @@ utilization, routed                      64.10%                     64.10%
 The scan shift simulation, the final floorplan check and the SLVT share
 pass on both databases, the four-state run on the RTL, and the banned-cell
 count and the frozen macro and grid check on the ECO database. ``make
-views`` and ``make views-eco`` gave VIEWS PASS on r12's databases, and
+views`` and ``make views-eco`` gave VIEWS PASS on r13's databases, and
 each view read back in the tool that uses it. ``make views-fault`` saw
 each of its 7 faulty copies fail the read-back.
 
@@ -75,13 +77,12 @@ Open
   skew over 114 ps), after five tree structures. The design is therefore
   not signed off in the full sense of the requirements, although both
   sign-off runs pass.
-- Hold at FF misses the specification's 15 ps margin at one endpoint of the
-  frozen database by 0.11 ps, and at three of the ECO database (+14.1 ps
-  at worst), after four attempts.
+- Hold at FF meets the specification's 15 ps with no room to spare
+  (+15.0 ps on both databases). The top should not count on more.
 - Detailed routing needs about 49 GB, so a 48 GB machine routes the block
   only with swap.
 - The block holds about 138,000 synthesized cells against the planned
   50,000. The area recovery of the specification is the first job after
   this release, with an outline of its own.
-- CI aims at 20 minutes. A rehearsal on the idle build machine passed in
-  20 min 1 s, and the last landing took 25.5 minutes.
+- CI aims at 20 minutes. The last landing passed in 20 min 44 s, and a
+  rehearsal on the idle build machine in 20 min 1 s.

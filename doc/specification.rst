@@ -230,8 +230,8 @@ frozen design, so that the ECO can resize and swap cells in place.
   whitespace for resized and added cells. The flops are LVT from synthesis
   on, but timing repair swaps some to SLVT (27 scan flops in r06's final
   database), and the ECO must swap those back. The repair on the routed
-  database swaps others to RVT for hold (559 in run r12), which the update
-  allows.
+  database swaps others to RVT for hold (559 in runs r12 and r13, and the
+  ECO three more in r13), which the update allows.
 - Hold: the frozen design closes hold at FF with a margin of 15 ps, which
   more wire capacitance only helps.
 

@@ -7,10 +7,10 @@ kfit,core_area_um2,39612.4
 kfit,die_area_um2,41673.2
 kfit,excepted_endpoints,1136
 kfit,exceptions,20
-kfit,hold_slack_ns,0.014889
+kfit,hold_slack_ns,0.015002
 kfit,max_delays_ns,11.1364
 kfit,period_ns,1.1364
-kfit,power_mw,60.6629
+kfit,power_mw,60.6631
 kfit,setup_slack_ns,0.048656
 kfit,synth_cells,137999
 kfit,timed_endpoints,86705
@@ -24,7 +24,7 @@ kfit_eco,core_area_um2,39612.4
 kfit_eco,die_area_um2,41673.2
 kfit_eco,excepted_endpoints,1136
 kfit_eco,exceptions,20
-kfit_eco,hold_slack_ns,0.01405
+kfit_eco,hold_slack_ns,0.015033
 kfit_eco,max_delays_ns,11.1364
 kfit_eco,period_ns,1.1364
 kfit_eco,power_mw,60.8304

@@ -11,40 +11,35 @@ on ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, with seven SRAMs.
 
 ![routed layout, signal metal M2 to M7](runs/routed.png)
 
-Release 1.1 is run r12 (2026-12-25): `make signoff` on commit `c5845e3`,
-which adds a hold repair by slower launching flops to the repair stage on
-the routed database. It ran in run r11's build folder, so every stage up to
-detailed routing kept r11's database, whose inputs had not changed (r11 was
-one `make signoff` from an empty build folder on commit `a70d39c`). The
-repair, the finishing, the kit-update ECO and both sign-off runs ran again
-and gave **SIGNOFF PASS** for `signoff/kfit.toml` (frozen database,
-original kit) and `signoff/kfit_eco.toml` (ECO database, updated kit), in
-both modes at every corner (`runs/r12_hold_swaps.rst`, release note in
-`doc/release.rst`). `signoff run --release` on both configurations, from
-this checkout on that build folder, gave SIGNOFF PASS as well (29 and 30
-checks, with the lock and the recorded figures compared).
+Release 1.2 is run r13 (2026-12-25): one `make signoff` from an empty
+build folder on commit `e5739cf`. It gave **SIGNOFF PASS** for
+`signoff/kfit.toml` (frozen database, original kit) and
+`signoff/kfit_eco.toml` (ECO database, updated kit), in both modes at every
+corner, with the specification's 15 ps of hold at FF met on both databases
+(`runs/r13_empty_build.rst`, release note in `doc/release.rst`). `signoff
+run --release` on both configurations, from this checkout on r13's build
+folder, gave SIGNOFF PASS as well (29 and 30 checks, with the lock and the
+recorded figures compared).
 
 The design is still **not signed off** in the full sense of the
 requirements, because one of our own scripts fails: the clock tree misses
-its insertion and skew limits. The specification's hold margin of 15 ps at
-FF is missed by 0.11 ps at one endpoint (+14.9 ps), while sign-off, which
-judges hold at 0, passes. Both items stand in `signoff/pending`, after five
-tree structures and four hold attempts.
+its insertion and skew limits. That item stands in `signoff/pending`, after
+five tree structures.
 
 ## Targets and results
 
-Figures are of run r12 (2026-12-25, commit `c5845e3`, routed database of
-run r11), from `signoff run signoff/kfit.toml --record` on the frozen
-database and `signoff run signoff/kfit_eco.toml --record` on the ECO
-database, both on extracted parasitics, unless the row names our own
+Figures are of run r13 (2026-12-25, commit `e5739cf`, one `make signoff`
+from an empty build folder), from `signoff run signoff/kfit.toml --record`
+on the frozen database and `signoff run signoff/kfit_eco.toml --record` on
+the ECO database, both on extracted parasitics, unless the row names our own
 script.
 
 | target | limit | frozen database (original kit) | ECO database (updated kit) |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS, 27 checks; `--release` from the project's checkout PASS, 29 checks (lock and record compared) | PASS, 28 checks; `--release` PASS, 30 checks |
 | `clk` setup at SS, 0.63 V, 100 C, 5% OCV | 880 MHz (1.1364 ns); 30 ps kept on the frozen design for the update | +48.7 ps (func) | +20.1 ps (func) |
-| setup at TT and FF (func) | met | +326.6 ps, +372.2 ps | +316.1 ps, +369.8 ps |
-| hold (func and shift) | met at every corner; 15 ps at FF kept by the specification | FF +14.9 ps (one endpoint under 15 ps), TT +19.5 ps, SS +20.9 ps | FF +14.1 ps (three under 15 ps), TT +19.5 ps, SS +20.9 ps |
+| setup at TT and FF (func) | met | +326.6 ps, +372.0 ps | +316.1 ps, +369.8 ps |
+| hold (func and shift) | met at every corner; 15 ps at FF kept by the specification | FF +15.0 ps, TT +19.5 ps, SS +20.9 ps | FF +15.0 ps, TT +19.5 ps, SS +20.9 ps |
 | scan shift mode, both clocks 10 ns | met | setup +3.27 ns at SS, hold as func | setup +3.25 ns at SS, hold as func |
 | timing checks (slack, clocks, corners, parasitics, sdc, constrained, exceptions) | pass | all pass | all pass |
 | electrical | pass | pass; worst slew 0.259 ns at FF (limit 0.32 ns) | pass; worst slew 0.274 ns at FF |
@@ -58,7 +53,7 @@ script.
 | utilization after scan and global placement | 56% | 55.93% (`scripts/utilization.tcl`); 64.10% routed | 64.10% routed |
 | outline | 1.4:1, fixed at RTL freeze | die 241.542 x 172.53 um (41,673 um2), core 235.494 x 168.21 um | same |
 | cells | limits file | 137,999 synthesized, 152,958 placed | 152,958 placed |
-| SLVT share | at most 35% of cells | 4.0% (6,121 cells) | 4.0% (6,089 cells) |
+| SLVT share | at most 35% of cells | 4.0% (6,122 cells) | 4.0% (6,090 cells) |
 | routing | signals on M1 to M7, no router violation | M2 to M7, 605 mm; 0 violations; routing rules pass | same wires |
 | DRC, LVS | no class of error beyond a stock block's | pass | pass |
 | power (workload) | reported | 60.7 mW | 60.8 mW |
@@ -67,21 +62,23 @@ script.
 | pins, chains, wire layers (`scripts/check_floorplan.py --final`) | plan | pass | pass |
 | four-state run (`scripts/four_state.sh`) | no unknown control output | pass | same RTL |
 
-The routed database's flops are 20,348 LVT, 790 RVT (559 of them swapped
-for hold in r12) and 32 SLVT. The run records are in `runs/`
-(`runs/r12_hold_swaps.rst` for r12, `runs/r11_release.rst` for the stages
-up to routing), and `runs/signoff.csv` holds the recorded figures of r12
-for both configurations.
+The frozen database's flops are 20,348 LVT, 790 RVT (559 of them swapped
+for hold on the routed database) and 32 SLVT, and one leaf clock buffer
+went from LVT to SLVT for hold. The ECO database has 20,377 LVT, 793 RVT and
+no SLVT flops. The run records are in `runs/` (`runs/r13_empty_build.rst`
+for r13), and `runs/signoff.csv` holds the recorded figures of r13 for both
+configurations.
 
 ## Known items
 
 - The block synthesizes to about 138,000 cells against the 50,000 of the
   plan, mostly because each lane has its own tail with eight multipliers and
   the sorter keeps and merges two lists. The RTL stays at two tails for
-  releases 1.0 and 1.1, and the area recovery estimated in the specification ("RTL
+  releases 1.0 to 1.2, and the area recovery estimated in the specification ("RTL
   freeze and size", about 17% of the cell area) is the first job after it.
-- Detailed routing needs about 49 GB (r11: 48.8 GB at 14 threads, 2 h 5
-  min; r10: 47.2 GB at 10 threads, 2 h 44 min). Fewer threads or another
+- Detailed routing needs about 49 GB (r13: 49.0 GB at 14 threads, 1 h 40
+  min; r11: 48.8 GB at 14 threads, 2 h 5 min; r10: 47.2 GB at 10 threads,
+  2 h 44 min). Fewer threads or another
   allocator barely change it: at 10% of the first pass, 4 threads, two
   malloc arenas and jemalloc held 12.2 to 13.4 GB against 14.5 GB at 10
   threads. This 48 GB machine finished it on a 32 GB swap file made by
@@ -99,35 +96,22 @@ for both configurations.
 ## Open items
 
 - Clock tree limits: insertion 405 ps against 400, skew 153 ps against 114
-  (r12, frozen database, as in r11). Five structures were tried (runs/r07_closure.rst);
-  the worst pair is a flop launching into a clock gate's enable, since the
-  gate's pin is clocked ahead of its flops.
-- Hold at FF is +14.9 ps on the frozen database (r12) against the
-  specification's 15 ps margin; sign-off passes at 0. The repair stage now
-  swaps the launching flops of hold misses to RVT, which took 569 endpoints
-  under 15 ps (r11, +6.7 ps) to one, 0.11 ps short; its launching flop is
-  an SDFHx2 that is RVT already, so only a buffer, and with it the
-  routed-database route, can mend it. Three earlier attempts missed more:
-  buffers with an incremental route over the whole die (stopped three times
-  with DRT-1231 on untouched nets, run r08), a 23 ps margin at global route
-  (11,419 endpoints to repair, run r09), and slower data cells (the worst
-  hold paths hold only RVT cells or none, run r09). The ECO database reads
-  +14.1 ps, with three endpoints under 15 ps.
+  (r13, frozen database, as in r11 and r12). Five structures were tried
+  (runs/r07_closure.rst); the worst pair is a flop launching into a clock
+  gate's enable, since the gate's pin is clocked ahead of its flops.
 - The slew miss of r10 (`net6871`) is gone in r11, but the net kept its 89
   loads: its new global route, not the larger margin, took it down (run
   r11 record). Sign-off's worst slew is 46 ps inside the limit.
-- CI aims at 20 minutes and landed in 25.5 minutes last time. A
-  rehearsal of `.ci/run` from a clean clone of commit `5c71c83` with an
-  empty environment, on the idle build machine, passed in 20 min 1 s. The
-  flow part sets its length: synthesis took 5 minutes, floorplan 2, global
-  placement 10 (18 min 20 s from the start), and the early sign-off and the
-  placed-design checks, which now run side by side, 1 min 41 s. The bench
-  part finished in 7 min 45 s on its own 7 cores. Shorter would need other
+- CI aims at 20 minutes. The last landing (commit `6bdf9f2`) passed in 20
+  min 44 s. A rehearsal of `.ci/run` from a clean clone of commit
+  `5c71c83` with an empty environment, on the idle build machine, passed
+  in 20 min 1 s. The flow part sets its length: synthesis takes 5 minutes,
+  floorplan 2 and global placement 11 (10 min 27 s of it the timing- and
+  routability-driven placement itself in r13), then the early sign-off and
+  the placed-design checks, side by side, under 2. The bench part runs in
+  about 8 minutes on its own 7 cores beside them. Shorter would need other
   placement settings, and with them every database after placement would
-  change. Earlier rehearsals of the same day took 20 min 49 s (commit
-  `dd1cf73`, whose placed-design checks stopped at once on an environment
-  variable that the flow makefile now exports) and 31 min 39 s (commit
-  `c5845e3`, while r12's sign-off runs held the machine).
+  change.
 
 ## Layout of the repository
 
