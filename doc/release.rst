@@ -85,4 +85,4 @@ Open
   50,000. The area recovery of the specification is the first job after
   this release, with an outline of its own.
 - CI aims at 20 minutes. The last landing passed in 20 min 44 s, and a
-  rehearsal on the idle build machine in 20 min 1 s.
+  rehearsal on the idle build machine in 19 min 28 s.

@@ -104,8 +104,8 @@ configurations.
   r11 record). Sign-off's worst slew is 46 ps inside the limit.
 - CI aims at 20 minutes. The last landing (commit `6bdf9f2`) passed in 20
   min 44 s. A rehearsal of `.ci/run` from a clean clone of commit
-  `5c71c83` with an empty environment, on the idle build machine, passed
-  in 20 min 1 s. The flow part sets its length: synthesis takes 5 minutes,
+  `0e8e6f2` with an empty environment, on the idle build machine, passed
+  in 19 min 28 s (20 min 1 s for commit `5c71c83`). The flow part sets its length: synthesis takes 5 minutes,
   floorplan 2 and global placement 11 (10 min 27 s of it the timing- and
   routability-driven placement itself in r13), then the early sign-off and
   the placed-design checks, side by side, under 2. The bench part runs in
