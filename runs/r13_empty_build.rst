@@ -6,6 +6,8 @@ the frozen database, and left three endpoints under it on the ECO
 database. r12 had also reused r11's stages up to routing. r13 is one
 ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
 ``e5739cf`` with an empty build folder, started on 2026-12-25 at 18:08:39.
+Two earlier starts, on commits ``6bdf9f2`` and ``ca4a9c4``, were stopped
+within their first 20 minutes so that the run would carry the next change.
 It carries two changes against r12, both after routing.
 
 - The kit-update ECO repairs hold to the specification's 15 ps in place of
