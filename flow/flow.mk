@@ -31,14 +31,25 @@ FLOW_MAKE_WITH = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
 FLOW_MAKE = $(call FLOW_MAKE_WITH,$(FLOW_CPUS),$(FLOW_CORES))
 
 # Detailed routing is the longest stage and runs alone, so it gets all but
-# one core. Its memory follows the routed data more than the threads: 12.2,
-# 24.7 and 29.8 GB at 10, 20 and 30% of the first pass with 4 threads,
-# against 14.5, 27.1 and 31.9 GB with 10. The whole route of r07 peaked at
-# 49 GB and r10's at 47.2 GB (10 threads, 2 h 44 min), so the stage checks
-# for 56 GB of memory and swap before it starts.
+# one core. The router takes its first pass in four groups of tiles and
+# keeps every worker of a group until the group ends, so its memory follows
+# the routed area more than the threads. Under the C library's allocator the
+# freed workers' memory stayed with the process: the route of r13 peaked at
+# 49.0 GB, and in a trial on r13's global-route database at 14 threads,
+# at 20% of the first pass, malloc_stats counted 5.8 GB in use of the
+# 31.1 GB that its arenas held, and malloc_trim took the process from 33.0
+# to 9.8 GB (run r14 record). The
+# stage therefore runs on jemalloc, which hands freed pages back within a
+# second (dirty_decay_ms): the same trial held 9.1 GB after the first group
+# and 32.5 GB at most inside the second, where the C library's read 33.1 GB
+# after the first. scripts/route_memory.sh fails before the router when
+# jemalloc is missing or rejects the settings, or when memory and swap
+# together hold less than FLOW_ROUTE_MEMORY_GB.
 FLOW_ROUTE_CORES ?= 14
 FLOW_ROUTE_CPUS ?= 1-14
-FLOW_ROUTE_MEMORY_GB ?= 56
+FLOW_ROUTE_MEMORY_GB ?= 44
+FLOW_ROUTE_JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+FLOW_ROUTE_MALLOC_CONF ?= background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
 
 # Setup repair at global route works on the worst tenth of the endpoints, which
 # sets the WNS, and leaves the rest to the repair on the routed database.
@@ -65,7 +76,7 @@ FLOW_SCRIPTS_PLACE = $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR
 FLOW_SCRIPTS_CTS = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/kfit_func.sdc $(FLOW_DIR)/set_rc.tcl
 
 # STAGES
-.PHONY: synth floorplan gplace place cts grt route repair final eco-swap eco-repair eco flow-check flow-check-faults
+.PHONY: synth floorplan gplace place cts grt route repair final eco-swap eco-repair eco flow-check flow-check-faults route-memory-faults
 
 synth:
 	$(FLOW_STAGE) synth $(FLOW_RESULTS) $(FLOW_RESULTS)/1_synth.odb "DESIGN SYNTHESIS" \
@@ -104,9 +115,11 @@ grt: $(if $(FLOW_ONLY),,cts)
 	  $(FLOW_MAKE) $(FLOW_GRT_OVERRIDES) do-5_1_grt
 
 route: $(if $(FLOW_ONLY),,grt)
-	test -f $(FLOW_RESULTS)/.route.sha256 || scripts/route_memory.sh $(FLOW_ROUTE_MEMORY_GB)
+	scripts/route_memory.sh $(if $(wildcard $(FLOW_RESULTS)/.route.sha256),0,$(FLOW_ROUTE_MEMORY_GB)) \
+	  $(FLOW_ROUTE_JEMALLOC) $(FLOW_ROUTE_MALLOC_CONF)
 	$(FLOW_STAGE) route $(FLOW_RESULTS) $(FLOW_RESULTS)/5_route.odb "DESIGN ROUTING" \
 	  "$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc" -- \
+	  env LD_PRELOAD=$(FLOW_ROUTE_JEMALLOC) MALLOC_CONF=$(FLOW_ROUTE_MALLOC_CONF) \
 	  $(call FLOW_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -183,6 +196,16 @@ flow-check: $(if $(FLOW_ONLY),,gplace)
 	KFIT_ODB=$(FLOW_OUT)/placed.odb KFIT_SDC=flow/kfit_func.sdc $(FLOW_PLACED_CHECK)
 	KFIT_ODB=$(FLOW_OUT)/placed.odb KFIT_SDC=flow/kfit_shift.sdc $(FLOW_PLACED_CHECK)
 	python3 scripts/check_floorplan.py $(FLOW_OUT)/placed.odb $(FLOW_OUT)/scan_chains.txt
+
+# The route stage's own check passes on this machine's allocator and fails
+# on a missing one, on a library that leaves malloc to the C library, on a
+# setting that jemalloc rejects and on more memory than any machine holds.
+route-memory-faults:
+	scripts/route_memory.sh 1 $(FLOW_ROUTE_JEMALLOC) $(FLOW_ROUTE_MALLOC_CONF)
+	! scripts/route_memory.sh 0 $(dir $(FLOW_ROUTE_JEMALLOC))missing/libjemalloc.so.2 $(FLOW_ROUTE_MALLOC_CONF)
+	! scripts/route_memory.sh 0 $(dir $(FLOW_ROUTE_JEMALLOC))libm.so.6 $(FLOW_ROUTE_MALLOC_CONF)
+	! scripts/route_memory.sh 0 $(FLOW_ROUTE_JEMALLOC) $(FLOW_ROUTE_MALLOC_CONF),background_thread:maybe
+	! scripts/route_memory.sh 1000000 $(FLOW_ROUTE_JEMALLOC) $(FLOW_ROUTE_MALLOC_CONF)
 
 # Each check must fail on its fault case.
 flow-check-faults: $(if $(FLOW_ONLY),,gplace)
