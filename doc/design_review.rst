@@ -219,10 +219,17 @@ covers it.
      - Detailed routing peaked at 47 GB at 10 threads on a machine of 48 GB
        (r06), with a swap file that no committed file creates.
      - serious
-     - The routing thread count is pinned from the measured peak, with
-       headroom, on a machine without swap, and the peak memory of every
+     - The peak was the C library's allocator keeping the memory that the
+       router's finished workers freed: at 20% of the first pass 5.8 GB of
+       the 31.1 GB held were in use. The route stage runs the router on
+       jemalloc, which returns freed pages within a second, and checks for
+       it and for 44 GiB of memory and swap before the router starts. The
+       threads stay at 14, since they change the memory little; the peak
+       is now one group of tiles' live workers. The peak memory of every
        routing run is recorded.
-     - routing records of the next full run
+     - run r14: routed with the swap file off, peak 42.4 GB against 49.0 GB
+       in r13, the routed database byte for byte r13's; ``make
+       route-memory-faults``
    * - R21
      - The RTL comparison (``signoff`` rtl) found 166 registers and 109
        macro inputs whose next state differs from the RTL, the first being

@@ -560,19 +560,35 @@ Every stage runs at 8 threads pinned to CPUs 7 to 14 (``FLOW_CORES``,
 ``FLOW_CPUS``) and keeps the database of each step. Detailed routing and the
 repair stages run at 14 threads on CPUs 1 to 14 (``FLOW_ROUTE_CORES``,
 ``FLOW_ROUTE_CPUS``), since nothing else of the flow runs beside them; up to
-r10 they ran at 10. The router's memory follows the routed data rather
-than its threads: on the r06 database it held 12.2, 24.7 and 29.8 GB at 10,
-20 and 30% of its first pass with 4 threads, and 14.5, 27.1 and 31.9 GB with
-10. The route of r07 grew to 48.9 GB, more than this 48 GB machine holds,
-and finished on a swap file (run r07 record); r11's at 14 threads peaked at
-48.8 GB, in 2 h 5 min against r10's 2 h 44 min at 10 (run r11 record). Neither of the two
-allocator settings that we tried lowers it: two malloc arenas held 13.4 GB
-at 10% with 10 threads, and jemalloc 12.7 GB at 10% with 4 threads (run
-r10 record), so the memory is the router's data and not fragmentation. No
-thread count therefore lets a 48 GB machine route the block without swap.
-``scripts/route_memory.sh``
-therefore stops the stage before the router when memory and swap together
-hold less than 56 GB (``FLOW_ROUTE_MEMORY_GB``). ``flow/stage.sh`` runs a
+r10 they ran at 10. The router takes each pass in groups of tiles and
+keeps every tile's worker until its group ends, so its memory follows the
+routed area more than its threads: on the r06 database it held 12.2, 24.7
+and 29.8 GB at 10, 20 and 30% of its first pass with 4 threads, and 14.5,
+27.1 and 31.9 GB with 10 (run r07 record). Under the C library's allocator
+the memory of the finished workers stayed with the process, and the route
+grew to 48.9 GB in r07 and 49.0 GB in r13, more than this 48 GB machine
+holds; both finished on a swap file. In a trial of the router on r13's
+global-route database at 14 threads (run r14 record), at 20% of the first
+pass, ``malloc_stats`` counted 5.8 GB in use of the 31.1 GB that the
+allocator's arenas held, and ``malloc_trim`` took the process from 33.0 to
+9.8 GB. The earlier allocator trials (two arenas, and jemalloc at 10% of
+the first pass, run r10 record) read the router inside its first group of
+tiles, where the workers are all still alive, so they could not show it.
+The route stage therefore runs the router on jemalloc (Debian's
+``libjemalloc2``, ``LD_PRELOAD``), set to hand freed pages back within a
+second (``FLOW_ROUTE_MALLOC_CONF``). Run r14 routed r13's global-route
+database that way with the swap file turned off: the stage peaked at
+42.4 GB (40.4 GiB), against 49.0 GB in r13, inside a group of tiles of its
+second pass, and the router fell to about 5 GB at the end of each pass,
+where it had held 43 to 45 GB; the routed database came out byte for byte
+r13's, in 1 h 39 min. The live workers of one group, about 41 GB, are now
+the peak, and ``detailed_route`` has no option that makes a group smaller.
+``scripts/route_memory.sh`` stops the stage before the router when jemalloc
+is missing or rejects the settings, since the loader would only warn and
+the router would run on the C library's allocator, and when memory and swap
+together hold less than 44 GiB (``FLOW_ROUTE_MEMORY_GB``, the peak and
+about a tenth); ``make
+route-memory-faults`` shows each of these cases fail. ``flow/stage.sh`` runs a
 stage only when the content of its inputs has changed since its last
 successful run: the previous stage's database, the stage's own scripts, the
 ``DESIGN`` section and the stage's own section of ``flow/config.mk``, and

@@ -5,8 +5,11 @@ Release 1.2 is the kinematic fit engine as frozen at RTL freeze (two fit
 lanes, carry-save multiplier), laid out flat on ASAP7 at 880 MHz, and the
 same layout after the ECO that absorbs the kit update. Both databases come
 from run r13 (2026-12-25), one ``make signoff`` from an empty build folder
-on commit ``e5739cf``. Later commits of the release add only records and
-documents.
+on commit ``e5739cf``. One later commit, ``9a7dade``, changes how the
+flow runs the router (on jemalloc, so that it routes without swap); run r14
+routed r13's global-route database with it and gave r13's routed database
+byte for byte (``runs/r14_route_memory.rst``). The other later commits add
+only records and documents.
 
 The wires, cells and placement are those of releases 1.0 and 1.1, since
 every stage up to routing gave r11's result again (the same databases byte
@@ -79,10 +82,11 @@ Open
   sign-off runs pass.
 - Hold at FF meets the specification's 15 ps with no room to spare
   (+15.0 ps on both databases). The top should not count on more.
-- Detailed routing needs about 49 GB, so a 48 GB machine routes the block
-  only with swap.
+- Detailed routing needs about 42 GB (r14, on jemalloc; 49.0 GB in r13 on
+  the C library's allocator). The build machine, with 47 GiB, routes the
+  block without swap, with about 6.6 GiB to spare.
 - The block holds about 138,000 synthesized cells against the planned
   50,000. The area recovery of the specification is the first job after
   this release, with an outline of its own.
-- CI aims at 20 minutes. The last landing passed in 20 min 44 s, and a
-  rehearsal on the idle build machine in 19 min 28 s.
+- CI aims at 20 minutes. The landing of release 1.2 (commit ``02797c6``)
+  passed in 19 min 43 s, the one before it in 20 min 44 s.

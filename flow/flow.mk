@@ -31,20 +31,24 @@ FLOW_MAKE_WITH = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
 FLOW_MAKE = $(call FLOW_MAKE_WITH,$(FLOW_CPUS),$(FLOW_CORES))
 
 # Detailed routing is the longest stage and runs alone, so it gets all but
-# one core. The router takes its first pass in four groups of tiles and
-# keeps every worker of a group until the group ends, so its memory follows
-# the routed area more than the threads. Under the C library's allocator the
+# one core. The router works each pass in groups of tiles and keeps every
+# worker of a group until the group ends (its memory falls at 30, 60, 80
+# and 100% of a pass), so its memory follows the routed area more than the
+# threads. Under the C library's allocator the
 # freed workers' memory stayed with the process: the route of r13 peaked at
 # 49.0 GB, and in a trial on r13's global-route database at 14 threads,
 # at 20% of the first pass, malloc_stats counted 5.8 GB in use of the
 # 31.1 GB that its arenas held, and malloc_trim took the process from 33.0
 # to 9.8 GB (run r14 record). The
 # stage therefore runs on jemalloc, which hands freed pages back within a
-# second (dirty_decay_ms): the same trial held 9.1 GB after the first group
-# and 32.5 GB at most inside the second, where the C library's read 33.1 GB
-# after the first. scripts/route_memory.sh fails before the router when
-# jemalloc is missing or rejects the settings, or when memory and swap
-# together hold less than FLOW_ROUTE_MEMORY_GB.
+# second (dirty_decay_ms). The route of r14 on it, with no swap, peaked at
+# 42.4 GB (40.4 GiB), inside a tile group of its second pass, and fell to
+# about 5 GB at the end of each pass, against 43 to 45 GB before; its
+# routed database is r13's byte for byte. FLOW_ROUTE_MEMORY_GB, in GiB of
+# memory and swap, is that peak and about a tenth. Threads change the memory
+# little, so the route keeps 14. scripts/route_memory.sh fails before the
+# router when jemalloc is missing or rejects the settings, or when memory
+# and swap together hold less than FLOW_ROUTE_MEMORY_GB.
 FLOW_ROUTE_CORES ?= 14
 FLOW_ROUTE_CPUS ?= 1-14
 FLOW_ROUTE_MEMORY_GB ?= 44

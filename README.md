@@ -19,7 +19,11 @@ corner, with the specification's 15 ps of hold at FF met on both databases
 (`runs/r13_empty_build.rst`, release note in `doc/release.rst`). `signoff
 run --release` on both configurations, from this checkout on r13's build
 folder, gave SIGNOFF PASS as well (29 and 30 checks, with the lock and the
-recorded figures compared).
+recorded figures compared). Run r14 (2026-12-26, commit `9a7dade`) routed
+r13's global-route database again with the router on jemalloc and no swap:
+42.4 GB at the peak against 49.0 GB, the same routed database byte for
+byte, and both sign-off runs passed again with r13's figures
+(`runs/r14_route_memory.rst`).
 
 The design is still **not signed off** in the full sense of the
 requirements, because one of our own scripts fails: the clock tree misses
@@ -76,15 +80,15 @@ configurations.
   the sorter keeps and merges two lists. The RTL stays at two tails for
   releases 1.0 to 1.2, and the area recovery estimated in the specification ("RTL
   freeze and size", about 17% of the cell area) is the first job after it.
-- Detailed routing needs about 49 GB (r13: 49.0 GB at 14 threads, 1 h 40
-  min; r11: 48.8 GB at 14 threads, 2 h 5 min; r10: 47.2 GB at 10 threads,
-  2 h 44 min). Fewer threads or another
-  allocator barely change it: at 10% of the first pass, 4 threads, two
-  malloc arenas and jemalloc held 12.2 to 13.4 GB against 14.5 GB at 10
-  threads. This 48 GB machine finished it on a 32 GB swap file made by
-  hand, and the route stage stops
-  early below 56 GB of memory and swap (`scripts/route_memory.sh`). A
-  machine without swap cannot route the block.
+- Detailed routing needs about 42 GB. Run r14 routed the block on
+  jemalloc (Debian's `libjemalloc2`) with no swap on this machine of 47 GiB:
+  42.4 GB at its peak, inside the second pass, 1 h 39 min at 14 threads,
+  and the same routed database as r13 byte for byte. Under the C library's
+  allocator the router kept the memory of its finished workers and needed
+  49.0 GB (r13), more than the machine holds (run r14 record). The route
+  stage checks for jemalloc and for 44 GiB of memory and swap before the
+  router starts (`scripts/route_memory.sh`, fault cases in `make
+  route-memory-faults`).
 - At one lane the triplet cap is 27, not the 29 of the requirements (see
   the specification, "Triplet cap and throughput"); the design uses two lanes.
 - The kit update's ban of AOI and OAI cells with three-input stacks is read
@@ -102,10 +106,8 @@ configurations.
 - The slew miss of r10 (`net6871`) is gone in r11, but the net kept its 89
   loads: its new global route, not the larger margin, took it down (run
   r11 record). Sign-off's worst slew is 46 ps inside the limit.
-- CI aims at 20 minutes. The last landing (commit `6bdf9f2`) passed in 20
-  min 44 s. A rehearsal of `.ci/run` from a clean clone of commit
-  `0e8e6f2` with an empty environment, on the idle build machine, passed
-  in 19 min 28 s (20 min 1 s for commit `5c71c83`). The flow part sets its length: synthesis takes 5 minutes,
+- CI aims at 20 minutes. The last landing (commit `02797c6`) passed in
+  19 min 43 s, the one before it in 20 min 44 s. The flow part sets its length: synthesis takes 5 minutes,
   floorplan 2 and global placement 11 (10 min 27 s of it the timing- and
   routability-driven placement itself in r13), then the early sign-off and
   the placed-design checks, side by side, under 2. The bench part runs in
@@ -132,7 +134,8 @@ configurations.
 
 The tools are those installed on the build machine: OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog,
-Python 3 with pytest, and `signoff`, the project's sign-off command, which
+Python 3 with pytest, jemalloc (Debian's `libjemalloc2`, for detailed
+routing), and `signoff`, the project's sign-off command, which
 the checks below need.
 
 ```
@@ -142,7 +145,7 @@ make gplace        # synthesis, floorplan, scan insertion, global placement
 make place         # detailed placement
 make cts           # clock gate split, clock tree and repair
 make grt           # global route and repair
-make route         # detailed route and fill cells (needs 56 GB of memory and swap)
+make route         # detailed route and fill cells (needs jemalloc and 44 GiB of memory and swap)
 make final         # repair on the routed database (threshold swaps for slew and hold), final report and GDS
                    # (FLOW_ECO=0 skips the repair; KFIT_ECO_REROUTE=1 lets it add buffers and reroute)
 make eco           # kit-update ECO on a copy of the frozen database: swap, repair, final report, GDS
@@ -156,7 +159,8 @@ make frozen-check  # macros and supply shapes of the ECO database against its st
 
 Each own check has a fault case that it must fail on: `make
 flow-check-faults`, `scan-shift-fault`, `kit-check-fault`,
-`banned-count-fault`, `frozen-check-fault` and `views-fault`.
+`banned-count-fault`, `frozen-check-fault`, `views-fault` and
+`route-memory-faults`.
 
 `make ci` is what `.ci/run` calls; it runs the bench, coverage, mutants
 and four-state part beside the flow, on CPUs 0 to 6, and once the placed
