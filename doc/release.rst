@@ -8,7 +8,8 @@ from run r13 (2026-12-25), one ``make signoff`` from an empty build folder
 on commit ``e5739cf``. One later commit, ``9a7dade``, changes how the
 flow runs the router (on jemalloc, so that it routes without swap); run r14
 routed r13's global-route database with it and gave r13's routed database
-byte for byte (``runs/r14_route_memory.rst``). The other later commits add
+byte for byte, and ``signoff run --release`` passed again on both
+configurations (29 and 30 checks; ``runs/r14_route_memory.rst``). The other later commits add
 only records and documents.
 
 The wires, cells and placement are those of releases 1.0 and 1.1, since

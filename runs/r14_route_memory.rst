@@ -160,6 +160,17 @@ ECO database; the clock tree check fails as in r13::
 (frozen, then ECO database), so ``make signoff`` ended with Error 2, after
 2 h 25 min 42 s (00:09:58 to 02:35:40).
 
+``signoff run --release`` then ran on both configurations from the
+project's checkout on commit ``d3557a2``, with its build folder pointed at
+r14's, so that the lock and the recorded figures were compared (7 threads
+each, side by side, 39 minutes)::
+
+    SIGNOFF PASS kfit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kfit_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The hand-off views and the layout picture were not made again, since the
+databases and the GDS are r13's.
+
 Open
 ----
 

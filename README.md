@@ -22,8 +22,9 @@ folder, gave SIGNOFF PASS as well (29 and 30 checks, with the lock and the
 recorded figures compared). Run r14 (2026-12-26, commit `9a7dade`) routed
 r13's global-route database again with the router on jemalloc and no swap:
 42.4 GB at the peak against 49.0 GB, the same routed database byte for
-byte, and both sign-off runs passed again with r13's figures
-(`runs/r14_route_memory.rst`).
+byte, and both sign-off runs passed again with r13's figures, as did
+`signoff run --release` on both from this checkout (29 and 30 checks;
+`runs/r14_route_memory.rst`).
 
 The design is still **not signed off** in the full sense of the
 requirements, because one of our own scripts fails: the clock tree misses
