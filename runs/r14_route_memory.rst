@@ -10,7 +10,7 @@ with the swap file turned off.
 Cause
 -----
 
-A trial of the router, in a session of its own, on r13's global-route
+A trial of the router, in an OpenROAD run of its own, on r13's global-route
 database (``read_db 5_1_grt.odb``, ``set_thread_count 14``,
 ``detailed_route -verbose 1 -droute_end_iter 1``), was stopped at 20% of
 its first pass, where it held 27.0 GB by its own count. ``gdb`` called
