@@ -89,15 +89,21 @@ synth:
 	mkdir -p $(FLOW_OUT)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUT)/synth.v
 
+# Floorplan and global placement, the stages that CI runs, leave out the
+# flow's metrics report (SKIP_REPORT_METRICS), which writes no database:
+# on r13's synthesized netlist both stages wrote r13's databases byte for
+# byte without it (SHA-1 of 2_floorplan.odb and 3_3_place_gp.odb), the
+# floorplan's first step in 26 s against 83 s in CI. Timing after placement
+# comes from the early sign-off and the detailed placement's report.
 floorplan: $(if $(FLOW_ONLY),,synth)
 	$(FLOW_STAGE) floorplan $(FLOW_RESULTS) $(FLOW_RESULTS)/2_floorplan.odb "DESIGN FLOORPLAN" \
 	  "$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_SCRIPTS_FLOORPLAN)" -- \
-	  $(FLOW_MAKE) do-floorplan
+	  $(FLOW_MAKE) SKIP_REPORT_METRICS=1 do-floorplan
 
 gplace: $(if $(FLOW_ONLY),,floorplan)
 	$(FLOW_STAGE) gplace $(FLOW_RESULTS) $(FLOW_RESULTS)/3_3_place_gp.odb "DESIGN PLACEMENT" \
 	  "$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS_PLACE)" -- \
-	  $(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	  $(FLOW_MAKE) SKIP_REPORT_METRICS=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_OUT)/placed.odb
 	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_OUT)/scan_chains.txt
 	KFIT_ODB=$(FLOW_OUT)/placed.odb openroad -exit -no_splash scripts/utilization.tcl \
