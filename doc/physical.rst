@@ -592,7 +592,11 @@ route-memory-faults`` shows each of these cases fail. ``flow/stage.sh`` runs a
 stage only when the content of its inputs has changed since its last
 successful run: the previous stage's database, the stage's own scripts, the
 ``DESIGN`` section and the stage's own section of ``flow/config.mk``, and
-the make command. Dates play no part. ``FLOW_ONLY=1`` runs one stage on the
+the make command. Dates play no part. Floorplan and global placement
+leave out the flow's metrics report (``SKIP_REPORT_METRICS=1``), which
+writes no database: without it both stages wrote r13's databases byte for
+byte, and CI, which runs them, passed a rehearsal in 19 min 3 s against
+20 min 8 s. ``FLOW_ONLY=1`` runs one stage on the
 results at hand, without its upstream stages.
 
 Repair on the routed database

@@ -90,4 +90,7 @@ Open
   50,000. The area recovery of the specification is the first job after
   this release, with an outline of its own.
 - CI aims at 20 minutes. The landing of release 1.2 (commit ``02797c6``)
-  passed in 19 min 43 s, the one before it in 20 min 44 s.
+  passed in 19 min 43 s, the one before it in 20 min 44 s. Commit
+  ``d9e6698`` leaves the flow's metrics report out of floorplan and global
+  placement (their databases are unchanged byte for byte), and a rehearsal
+  on the idle build machine then passed in 19 min 3 s.

@@ -108,15 +108,17 @@ configurations.
   loads: its new global route, not the larger margin, took it down (run
   r11 record). Sign-off's worst slew is 46 ps inside the limit.
 - CI aims at 20 minutes. The last landing (commit `02797c6`) passed in
-  19 min 43 s, the one before it in 20 min 44 s, and a rehearsal of
-  `.ci/run` from a clean clone of commit `cd80e63` with an empty
-  environment, on the idle build machine, in 20 min 8 s. The flow part sets its length: synthesis takes 5 minutes,
-  floorplan 2 and global placement 11 (10 min 27 s of it the timing- and
-  routability-driven placement itself in r13), then the early sign-off and
-  the placed-design checks, side by side, under 2. The bench part runs in
-  about 8 minutes on its own 7 cores beside them. Shorter would need other
-  placement settings, and with them every database after placement would
-  change.
+  19 min 43 s, the one before it in 20 min 44 s. Floorplan and global
+  placement now leave out the flow's metrics report, which writes no
+  database: a rehearsal of `.ci/run` from a clean clone of commit
+  `d9e6698` with an empty environment, on the idle build machine, passed in
+  19 min 3 s, against 20 min 8 s for commit `cd80e63`, and its databases
+  through global placement equal r13's byte for byte. The flow part sets
+  its length: synthesis takes 5 minutes, floorplan 1 and global placement
+  11, then the early sign-off and the placed-design checks, side by side,
+  under 2. The bench part runs in about 8 minutes on its own 7 cores beside
+  them. Shorter would need other synthesis or placement settings, and with
+  them every database after placement would change.
 
 ## Layout of the repository
 
