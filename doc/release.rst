@@ -9,8 +9,11 @@ on commit ``e5739cf``. One later commit, ``9a7dade``, changes how the
 flow runs the router (on jemalloc, so that it routes without swap); run r14
 routed r13's global-route database with it and gave r13's routed database
 byte for byte, and ``signoff run --release`` passed again on both
-configurations (29 and 30 checks; ``runs/r14_route_memory.rst``). The other later commits add
-only records and documents.
+configurations (29 and 30 checks; ``runs/r14_route_memory.rst``).
+Another, ``d9e6698``, leaves the flow's metrics report out of floorplan and
+global placement; a clean CI rehearsal wrote r13's databases through
+global placement byte for byte with it. The other later commits add only
+records and documents.
 
 The wires, cells and placement are those of releases 1.0 and 1.1, since
 every stage up to routing gave r11's result again (the same databases byte
