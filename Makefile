@@ -130,10 +130,12 @@ VIEWS_FAULT = build/views_fault
 views: $(if $(VIEWS_ODB),,final)
 	KFIT_ODB=$(or $(VIEWS_ODB),$(FINAL_ODB)) KFIT_VIEWS=build/views/frozen scripts/views.sh
 
-# The ECO's views are extracted and timed on the updated kit.
+# The ECO's views are extracted and timed on the updated kit, its Liberty
+# copies without the banned masters among it.
 views-eco: kit-update $(if $(VIEWS_ECO_ODB),,eco)
 	KFIT_ODB=$(or $(VIEWS_ECO_ODB),$(ECO_ODB)) KFIT_VIEWS=build/views/eco \
-	  KFIT_RCX_RULES=$(KIT_BUILD)/rcx_patterns.rules KFIT_SET_RC=$(KIT_BUILD)/set_rc.tcl scripts/views.sh
+	  KFIT_RCX_RULES=$(KIT_BUILD)/rcx_patterns.rules KFIT_SET_RC=$(KIT_BUILD)/set_rc.tcl \
+	  KFIT_LIB_DIR=$(abspath $(KIT_BUILD))/lib scripts/views.sh
 
 # Each read-back must pass on the frozen views and fail on every case of tests/cases/views_*.
 views-fault:
@@ -178,24 +180,48 @@ kit-update:
 kit-check: kit-update
 	$(PYTHON) scripts/check_kit_update.py $(KIT_BUILD)
 
-# The check must fail on rules with M5 raised by 12%, and on a list without the SLVT clock gate.
+# The check must fail on rules with M5 raised by 12%, on a list without the SLVT clock gate,
+# on a list and patterns that allow AOI211, and on a Liberty copy that keeps AOI211x1.
 kit-check-fault: kit-update
 	$(PYTHON) tests/cases/kit_update_bad/mutate.py $(KIT_BUILD) $(KIT_FAULT)
 	set -o pipefail; ! $(PYTHON) scripts/check_kit_update.py $(KIT_FAULT)/rules | tee $(KIT_FAULT)/rules.log
 	grep -q "^FAIL rcx_patterns.rules line [0-9]* (M5 OVER)" $(KIT_FAULT)/rules.log
 	set -o pipefail; ! $(PYTHON) scripts/check_kit_update.py $(KIT_FAULT)/banned | tee $(KIT_FAULT)/banned.log
 	grep -qx "FAIL banned_cells.txt: ICGx1_ASAP7_75t_SL (slvt_sequential) is banned but not listed" $(KIT_FAULT)/banned.log
+	set -o pipefail; ! $(PYTHON) scripts/check_kit_update.py $(KIT_FAULT)/narrow | tee $(KIT_FAULT)/narrow.log
+	grep -qx "FAIL banned_cells.txt: AOI211x1_ASAP7_75t_R (aoi_oai_3stack) is banned but not listed" $(KIT_FAULT)/narrow.log
+	grep -qx "FAIL dont_use.txt: no pattern bans AOI211xp5_ASAP7_75t_SL" $(KIT_FAULT)/narrow.log
+	set -o pipefail; ! $(PYTHON) scripts/check_kit_update.py $(KIT_FAULT)/liberty | tee $(KIT_FAULT)/liberty.log
+	grep -qx "FAIL lib/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz: AOI211x1_ASAP7_75t_R is banned but kept" $(KIT_FAULT)/liberty.log
 
 banned-count: kit-update
 	KFIT_ODB=$(BANNED_ODB) $(BANNED_COUNT)
 
-# The count must fail on a copy with one clock gate swapped to its SLVT twin.
+# Arguments are the case name, the master and its class. The count must fail on the copy with
+# one more instance of the master, and list the master in its class as often as add.tcl found it.
+BANNED_ADD = taskset -c $(BANNED_CPUS) openroad -exit -no_splash tests/cases/banned_cell/add.tcl
+define banned_add_case
+	set -o pipefail; KFIT_ODB=$(BANNED_ODB) KFIT_BAD_ODB=$(BANNED_FAULT)/$(1).odb KFIT_MASTER=$(2) \
+	  $(BANNED_ADD) | tee $(BANNED_FAULT)/$(1)_add.log
+	set -o pipefail; ! KFIT_ODB=$(BANNED_FAULT)/$(1).odb $(BANNED_COUNT) | tee $(BANNED_FAULT)/$(1).log
+	after=$$(sed -n 's/^$(2) added at the core origin, [0-9]* in the database and \([0-9]*\) in the copy$$/\1/p' \
+	  $(BANNED_FAULT)/$(1)_add.log); \
+	grep -Eq "^ +$(2) +$${after:?not found in $(1)_add.log} +$(3)$$" $(BANNED_FAULT)/$(1).log
+endef
+
+# The count must fail on a copy with one clock gate swapped to its SLVT twin, and on copies
+# with one more SLVT flop, SLVT latch, xp33 cell, AOI211 or OAI31.
 banned-count-fault: kit-update
 	mkdir -p $(BANNED_FAULT)
 	KFIT_ODB=$(BANNED_ODB) KFIT_BAD_ODB=$(BANNED_FAULT)/banned.odb \
 	  taskset -c $(BANNED_CPUS) openroad -exit -no_splash tests/cases/banned_cell/mutate.tcl
 	set -o pipefail; ! KFIT_ODB=$(BANNED_FAULT)/banned.odb $(BANNED_COUNT) | tee $(BANNED_FAULT)/count.log
 	grep -Eq "^ +ICGx1_ASAP7_75t_SL +1 +slvt_sequential$$" $(BANNED_FAULT)/count.log
+	$(call banned_add_case,slvt_flop,DFFHQNx1_ASAP7_75t_SL,slvt_sequential)
+	$(call banned_add_case,slvt_latch,DHLx1_ASAP7_75t_SL,slvt_sequential)
+	$(call banned_add_case,xp33,INVxp33_ASAP7_75t_R,xp33)
+	$(call banned_add_case,aoi211,AOI211x1_ASAP7_75t_R,aoi_oai_3stack)
+	$(call banned_add_case,oai31,OAI31xp67_ASAP7_75t_R,aoi_oai_3stack)
 
 # FROZEN MACROS AND GRID
 # The ECO must keep every macro's place and every supply shape of its start.

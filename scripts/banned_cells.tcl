@@ -46,6 +46,9 @@ foreach kind $classes {
 set total 0
 foreach inst $insts {
   set master [[$inst getMaster] getName]
+  if {[regexp {^(AO[0-9]|OA[0-9]|NAND3|NOR3)} $master]} {
+    incr family($master)
+  }
   if {![info exists banned($master)]} continue
   incr total
   incr by_master($master)
@@ -62,6 +65,18 @@ foreach kind $classes {
 foreach master [lsort [array names by_master]] {
   puts [format "    %-28s %6d  %s" $master $by_master($master) [join $banned($master) ,]]
 }
+
+# Some AO, OA, NAND3 and NOR3 cells hold stacks of three as well, but the rule
+# names only AOI and OAI cells, so these are listed for information and never fail.
+puts "  AO, OA, NAND3 and NOR3 instances"
+foreach master [lsort [array names family]] {
+  set kinds allowed
+  if {[info exists banned($master)]} {
+    set kinds [join $banned($master) ,]
+  }
+  puts [format "    %-28s %6d  %s" $master $family($master) $kinds]
+}
+
 # A master can be in two classes (AOI33xp33), so the total counts instances once.
 set summary [join [lmap kind $classes {format "%s %d" $kind $count($kind)}] ", "]
 if {$total != 0} {

@@ -13,10 +13,13 @@ KIT = Path("/opt/orfs/flow/platforms/asap7")
 GENERATOR = "scripts/kit_update.py"
 
 # KIT UPDATE
+# Wire capacitance by layer
 CAP_FACTORS = {"M1": 1.12, "M2": 1.12, "M3": 1.12, "M4": 1.08, "M5": 1.08, "M6": 1.08, "M7": 1.08}
 # The flow's average wire RC covers signal and clock routing on M2 to M7, so it
 # takes the larger of the two factors rather than a mix that depends on the layout.
 AVERAGE_FACTOR = max(CAP_FACTORS.values())
+
+# Banned cells and the Liberty files they come from
 CLASSES = ("slvt_sequential", "xp33", "aoi_oai_3stack")
 CELL_TAIL = "_ASAP7_75t_"
 LIBERTY_NAME = re.compile(r"asap7sc7p5t_\w+?_(LVT|RVT|SLVT|SRAM)_(FF|SS|TT)_nldm_\w+\.lib(\.gz)?$")
@@ -29,9 +32,12 @@ def header(source):
 
 # A later make reruns the update while the ECO or sign-off may read these
 # files, so each is replaced whole rather than rewritten in place.
-def write_file(path, text):
+def write_file(path, content):
     partial = path.with_name(path.name + ".partial")
-    partial.write_text(text)
+    if isinstance(content, bytes):
+        partial.write_bytes(content)
+    else:
+        partial.write_text(content)
     os.replace(partial, path)
 
 
@@ -50,12 +56,14 @@ def read_liberty(path):
 
 def read_cells(kit):
     cells = {}
-    files = sorted(path for path in (kit / "lib" / "NLDM").iterdir() if LIBERTY_NAME.match(path.name))
-    if not files:
+    paths = sorted(path for path in (kit / "lib" / "NLDM").iterdir() if LIBERTY_NAME.match(path.name))
+    if not paths:
         sys.exit(f"kit_update: no standard-cell Liberty under {kit / 'lib' / 'NLDM'}")
-    for path in files:
+    files = {}
+    for path in paths:
         flavour = LIBERTY_NAME.match(path.name).group(1)
-        for name, sequential in read_liberty(path).items():
+        files[path] = read_liberty(path)
+        for name, sequential in files[path].items():
             known = cells.setdefault(name, {"flavour": flavour, "sequential": sequential})
             if known["flavour"] != flavour or known["sequential"] != sequential:
                 sys.exit(f"kit_update: {name} differs between Liberty files ({path.name})")
@@ -69,11 +77,15 @@ def classes_of(name, cell):
         found.append("slvt_sequential")
     if base.endswith("xp33"):
         found.append("xp33")
-    # The digits of an AOI or OAI name are the sizes of its input groups, and a
-    # group of three is a stack of three transistors.
+    # The digits of an AOI or OAI name are the sizes of its input groups
+    # (AOI211: 2, 1 and 1). Each group is a series stack in one network, and
+    # the groups are in series in the other, so a stack of three comes from a
+    # group of three or from three groups.
     groups = re.match(r"(AOI|OAI)(\d+)x", base)
-    if groups and max(int(digit) for digit in groups.group(2)) >= 3:
-        found.append("aoi_oai_3stack")
+    if groups:
+        sizes = [int(digit) for digit in groups.group(2)]
+        if max(max(sizes), len(sizes)) >= 3:
+            found.append("aoi_oai_3stack")
     return found
 
 
@@ -108,6 +120,73 @@ def dont_use_patterns(cells, banned):
     if covered != set(banned):
         sys.exit("kit_update: DONT_USE patterns do not cover exactly the banned cells")
     return [pattern for kind, pattern in sorted(kept)]
+
+
+# LIBERTY WITHOUT BANNED CELLS
+# Strings and comments are matched whole, so a brace inside one is not counted.
+LIBERTY_TOKEN = re.compile(
+    r'(?P<cell>^[ \t]*cell\s*\(\s*"?(?P<name>\w+)"?\s*\)\s*\{)|"(?:[^"\\]|\\.)*"|/\*.*?\*/|(?P<open>\{)|(?P<close>\})',
+    re.M | re.S)
+
+
+def without_cells(text, banned, source):
+    pieces = []
+    removed = []
+    position = 0
+    depth = 0
+    start = None
+    for token in LIBERTY_TOKEN.finditer(text):
+        if token.group("cell") and depth == 1 and token.group("name") in banned:
+            start = token.start()
+            removed.append(token.group("name"))
+        if token.group("cell") or token.group("open"):
+            depth += 1
+        elif token.group("close"):
+            depth -= 1
+            if depth < 0:
+                sys.exit(f"kit_update: unmatched closing brace in {source}")
+            if depth == 1 and start is not None:
+                # Take the rest of the closing line too when it is blank.
+                end = text.find("\n", token.end())
+                if end >= 0 and not text[token.end():end].strip():
+                    end += 1
+                else:
+                    end = token.end()
+                pieces.append(text[position:start])
+                position = end
+                start = None
+    if depth != 0:
+        sys.exit(f"kit_update: {depth} unclosed groups in {source}")
+    pieces.append(text[position:])
+    return "".join(pieces), removed
+
+
+def write_liberty(files, banned, out):
+    folder = out / "lib"
+    folder.mkdir(exist_ok=True)
+    names = {source.name for source in files}
+    for path in folder.iterdir():
+        if path.name not in names:
+            path.unlink()
+
+    total = 0
+    for source, cells in files.items():
+        with open(source, "rb") as raw:
+            data = raw.read()
+        if source.suffix == ".gz":
+            data = gzip.decompress(data)
+        text, removed = without_cells(data.decode(), banned, source.name)
+        expected = sorted(set(cells) & set(banned))
+        if sorted(removed) != expected:
+            sys.exit(f"kit_update: {source.name} gave {len(removed)} banned cell groups, expected {len(expected)}")
+        text = f"/* {header(f'{source} with {len(removed)} banned cells removed')} */\n" + text
+        data = text.encode()
+        # mtime 0 keeps a rerun byte for byte the same.
+        if source.suffix == ".gz":
+            data = gzip.compress(data, compresslevel=6, mtime=0)
+        write_file(folder / source.name, data)
+        total += len(removed)
+    return total
 
 
 # LAYER RC
@@ -202,10 +281,12 @@ def main():
 
     write_set_rc(args.kit, out)
     write_rules(args.kit, out)
+    removed = write_liberty(files, banned, out)
 
     counts = {kind: sum(kind in found for found in banned.values()) for kind in CLASSES}
     print(f"kit_update: {len(banned)} banned masters of {len(cells)} "
           + " ".join(f"{kind}={count}" for kind, count in counts.items()) + f", written to {out}")
+    print(f"kit_update: {len(files)} Liberty files copied to {out / 'lib'} without {removed} banned cell groups")
 
 
 if __name__ == "__main__":

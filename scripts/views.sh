@@ -12,6 +12,7 @@ func_sdc=${KFIT_SDC_FUNC:-flow/kfit_func.sdc}
 shift_sdc=${KFIT_SDC_SHIFT:-flow/kfit_shift.sdc}
 rcx_rules=${KFIT_RCX_RULES:-$FLOW_HOME/platforms/asap7/rcx_patterns.rules}
 set_rc=${KFIT_SET_RC:-flow/set_rc.tcl}
+lib_dir=${KFIT_LIB_DIR:-}
 views=${KFIT_VIEWS:-build/views}
 python=${PYTHON_EXE:-python3}
 cpus=${VIEWS_CPUS:-4-6}
@@ -50,7 +51,7 @@ session() {
   # rather than written through.
   rm -f "$log"
   if ! env KFIT_VIEW="$view" KFIT_ODB="$odb" KFIT_VIEWS="$views" KFIT_SDC="$sdc" KFIT_CORNER="$corner" \
-      KFIT_RCX_RULES="$rcx_rules" KFIT_SET_RC="$set_rc" \
+      KFIT_RCX_RULES="$rcx_rules" KFIT_SET_RC="$set_rc" KFIT_LIB_DIR="$lib_dir" \
       taskset -c "$cpus" "$tool" -exit -no_splash -threads "$threads" scripts/views.tcl > "$log" 2>&1; then
     grep '^VIEW FAULT' "$log" >&2 || grep -v '^Warning 1212' "$log" | tail -n 20 >&2
     problem "$2: $tool stopped, see $log"

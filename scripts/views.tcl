@@ -19,11 +19,15 @@ set ports_file $views/logs/ports.txt
 # they are and SS and FF take them with the derates of the constraints.
 proc read_corner {process args} {
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  set cell_dir $lib_dir
+  if {[info exists ::env(KFIT_LIB_DIR)] && $::env(KFIT_LIB_DIR) ne ""} {
+    set cell_dir $::env(KFIT_LIB_DIR)
+  }
   foreach flavour {LVT RVT SLVT} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty {*}$args $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$date.lib.gz
+      read_liberty {*}$args $cell_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$date.lib.gz
     }
-    read_liberty {*}$args $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
+    read_liberty {*}$args $cell_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
   }
   read_liberty {*}$args $lib_dir/fakeram7_256x32.lib
   read_liberty {*}$args $lib_dir/fakeram7_64x28.lib
