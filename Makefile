@@ -88,7 +88,20 @@ eco-checks:
 	$(MAKE) -k $(ECO_CHECKS) FINAL_ODB=$(ECO_ODB) KFIT_SCAN_BUILD=build/scan_shift/eco || status=1; \
 	$(MAKE) banned-count BANNED_ODB=$(ECO_ODB) || status=1; \
 	$(MAKE) frozen-check FROZEN_ODB=$(ECO_ODB) || status=1; \
+	$(MAKE) eco-kit-checks || status=1; \
 	exit $$status
+
+# Sign-off's equivalence and frozen checks read their references, the
+# synthesized netlist and the start database, with the corners' Liberty.
+# The ECO's corners read the update's copies, which lack the banned masters
+# that both references hold, so those checks stay open there
+# (signoff/pending). The same checks on the kit's own Liberty, which
+# describes both sides, stand in.
+ECO_KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+eco-kit-checks:
+	signoff run signoff/kfit_eco.toml --only equiv,frozen -D libs=$(ECO_KIT_LIBS) \
+	  --out build/signoff/kfit_eco.kit_libs -j $(SIGNOFF_CORES)
 
 # SCAN SHIFT
 SCAN_CPUS ?= 0-3

@@ -155,7 +155,8 @@ final: $(if $(FLOW_ONLY),,repair)
 # KIT-UPDATE ECO
 # It starts from the frozen, signed-off database as it is, never from the
 # RTL, and runs the frozen flow's repair and finishing steps on the updated
-# kit: its layer RC, its extraction rules and its banned cells as DONT_USE.
+# kit: its Liberty copies without the banned masters, its layer RC, its
+# extraction rules and its banned cells as DONT_USE.
 # The update spends the setup margin that the frozen design kept for it, so
 # setup is repaired only below 10 ps, the guard band of the sign-off target.
 # Hold keeps the specification's 15 ps at FF. On r12's ECO database three
@@ -165,12 +166,21 @@ ECO_VARIANT = eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/kfit/$(ECO_VARIANT)
 ECO_OUT := $(FLOW_WORK)/$(ECO_VARIANT)
 ECO_KIT = $(abspath $(KIT_BUILD))
-ECO_INPUTS = $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/dont_use.txt $(ECO_KIT)/set_rc.tcl $(ECO_KIT)/rcx_patterns.rules
+ECO_LIB_NAMES = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+  SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+ECO_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach name,$(ECO_LIB_NAMES),\
+  $(ECO_KIT)/lib/asap7sc7p5t_$(subst %,$(vt)_$(1),$(name))))
+ECO_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib
+ECO_INPUTS = $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/dont_use.txt $(ECO_KIT)/set_rc.tcl $(ECO_KIT)/rcx_patterns.rules \
+  $(call ECO_LIBS,SS) $(call ECO_LIBS,FF)
 ECO_MAKE_WITH = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   KFIT_DESIGN_JSON=$(abspath $(FLOW_DESIGN_JSON)) WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(2) \
   DONT_USE_CELLS="$(FLOW_DONT_USE) $$(grep -v '^\#' $(ECO_KIT)/dont_use.txt | tr '\n' ' ')" \
+  SLOW_LIB_FILES="$(call ECO_LIBS,SS) $(ECO_MACRO_LIBS)" FAST_LIB_FILES="$(call ECO_LIBS,FF) $(ECO_MACRO_LIBS)" \
+  LIB_FILES="$(call ECO_LIBS,SS) $(ECO_MACRO_LIBS)" \
   LAYER_PARASITICS_FILE=$(ECO_KIT)/set_rc.tcl PRE_FINAL_REPORT_TCL=$(ECO_KIT)/set_rc.tcl \
   RCX_RULES=$(ECO_KIT)/rcx_patterns.rules KFIT_BANNED=$(ECO_KIT)/banned_cells.txt \
   KFIT_FROZEN_DB=$(FLOW_RESULTS)/6_final.odb KFIT_FROZEN_SDC=$(FLOW_RESULTS)/6_final.sdc \
@@ -178,11 +188,31 @@ ECO_MAKE_WITH = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 ECO_MAKE = $(call ECO_MAKE_WITH,$(FLOW_CPUS),$(FLOW_CORES))
 
 eco-swap: $(if $(FLOW_ONLY),,final) kit-check
-	$(FLOW_STAGE) eco-swap $(ECO_RESULTS) $(ECO_RESULTS)/5_route.odb "DESIGN" \
+	$(FLOW_STAGE) eco-swap $(ECO_RESULTS) $(ECO_RESULTS)/5_0_swap.odb "DESIGN" \
 	  "$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_DIR)/kit_swap.tcl $(ECO_INPUTS)" -- \
 	  $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/kit_swap.tcl RUN_LOG_NAME_STEM=5_0_kit_swap
 
-eco-repair: $(if $(FLOW_ONLY),,eco-swap)
+# The banned AOI and OAI stacks have no allowed twin of their footprint, so
+# each is replaced by two allowed cells (flow/eco_remap.tcl). Only the
+# touched nets are routed again, every other wire held, and the router runs
+# as in the route stage, on jemalloc and at a pinned thread count. The step
+# lists the cells that it removed and added, and [frozen] in
+# signoff/kfit_eco.toml excepts them by name (scripts/eco_frozen.py).
+ECO_REMAP_MEMORY_GB ?= 36
+ECO_REMAP_SETTINGS = KFIT_REMAP_FAST_SLACK=100 KFIT_REMAP_SETUP_LOSS=5
+ECO_FROZEN = signoff/kfit_eco_frozen.toml
+
+eco-remap: $(if $(FLOW_ONLY),,eco-swap)
+	scripts/route_memory.sh $(if $(wildcard $(ECO_RESULTS)/.eco-remap.sha256),0,$(ECO_REMAP_MEMORY_GB)) \
+	  $(FLOW_ROUTE_JEMALLOC) $(FLOW_ROUTE_MALLOC_CONF)
+	$(FLOW_STAGE) eco-remap $(ECO_RESULTS) $(ECO_RESULTS)/5_route.odb "DESIGN TIMING ROUTING ECO" \
+	  "$(ECO_RESULTS)/5_0_swap.odb $(ECO_RESULTS)/5_0_swap.sdc $(FLOW_DIR)/eco_remap.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc $(ECO_INPUTS)" -- \
+	  env LD_PRELOAD=$(FLOW_ROUTE_JEMALLOC) MALLOC_CONF=$(FLOW_ROUTE_MALLOC_CONF) \
+	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) $(ECO_REMAP_SETTINGS) \
+	  run RUN_SCRIPT=$(FLOW_DIR)/eco_remap.tcl RUN_LOG_NAME_STEM=5_1_remap
+	$(PYTHON) scripts/eco_frozen.py $(ECO_RESULTS)/5_1_remap_cells.txt $(ECO_FROZEN) --check
+
+eco-repair: $(if $(FLOW_ONLY),,eco-remap)
 	$(FLOW_STAGE) eco $(ECO_RESULTS) $(ECO_RESULTS)/6_1_fill.odb "DESIGN TIMING ROUTING ECO" \
 	  "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_swaps.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc $(ECO_INPUTS)" -- \
 	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) \

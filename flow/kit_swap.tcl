@@ -24,10 +24,12 @@ close $listing
 # shapes, so the wires stay as they are.
 set flavours {L R}
 set swapped {}
+# The AOI and OAI stacks have no allowed twin of the same footprint, and
+# flow/eco_remap.tcl replaces them.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {![dict exists $banned $name]} continue
+  if {![dict exists $banned $name] || [dict get $banned $name] eq "aoi_oai_3stack"} continue
   if {![regexp {^(.*_ASAP7_75t_)(SL|SRAM|L|R)$} $name -> stem flavour]} {
     utl::error FLW 950 "[$inst getName]: $name has no flavour suffix."
   }
@@ -58,5 +60,5 @@ dict for {pair count} $swapped {
 }
 utl::info FLW 955 "$total banned instances swapped in place."
 
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_0_swap.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_0_swap.sdc

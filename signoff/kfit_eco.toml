@@ -1,4 +1,6 @@
-include = "signoff/kfit.limits.toml"
+# [frozen] is written by scripts/eco_frozen.py from the cells that the
+# ECO replaced (make eco checks it against the run).
+include = ["signoff/kfit.limits.toml", "signoff/kfit_eco_frozen.toml"]
 design = "design.json"
 patience = 4
 
@@ -7,41 +9,84 @@ results = "build/flow/results/asap7/kfit/eco"
 frozen = "build/flow/results/asap7/kfit/base"
 stage = "6_final"
 kit = "build/kit"
+libs = "build/kit/lib"
 
-# The ECO changes no logic, so its netlist is compared with the frozen
-# design's synthesized one.
+# The ECO replaces cells but keeps the function, so its netlist is compared
+# with the frozen design's synthesized one.
 [files]
 synth = "$frozen/1_2_yosys.v"
 odb = "$results/$stage.odb"
 gds = "$results/$stage.gds"
 
 # CORNERS ON THE UPDATED KIT
-# The update changes wire capacitance only, so the Liberty views stay the
-# kit's and each corner takes the updated extraction rules.
+# Each corner reads the update's Liberty copies, which lack the banned
+# masters, so that a banned instance cannot be linked or timed, and the
+# update's extraction rules with the raised wire capacitance.
 [[corner]]
 name = "SS"
 role = "slow"
 rcx = "$kit/rcx_patterns.rules"
+lib = [
+  "$libs/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+  "$libs/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+  "$libs/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+  "$libs/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+  "$libs/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz",
+  "$libs/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
+  "$libs/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz",
+]
 
 [[corner]]
 name = "TT"
 role = "typical"
 rcx = "$kit/rcx_patterns.rules"
+lib = [
+  "$libs/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz",
+  "$libs/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+  "$libs/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
+  "$libs/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+  "$libs/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz",
+  "$libs/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
+  "$libs/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz",
+]
 
 [[corner]]
 name = "FF"
 role = "fast"
 rcx = "$kit/rcx_patterns.rules"
-
-# FROZEN DATABASE
-# The start is the frozen database as the ECO copied it. The grid below M8
-# shares its layers with signal wires, so it and the macro places are held
-# by the own check in scripts/check_frozen.tcl (make frozen-check).
-[frozen]
-start = "$results/5_0_start.odb"
-keep = ["outline", "ports", "pins", "pin_order", "logic", "placement", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "the kit-update ECO swaps banned cells for allowed twins in place and repairs timing with new cells only, inside the frozen outline, pins, placement, clock tree and supply grid"
+lib = [
+  "$libs/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz",
+  "$libs/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+  "$libs/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz",
+  "$libs/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+  "$libs/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz",
+  "$libs/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz",
+  "$libs/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib",
+  "$libs/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz",
+]
 
 # MACROS
 [[macro]]
