@@ -496,8 +496,10 @@ proc kfit_signature {shapes} {
 
 # NEW CELLS
 # A wire on M1 or M2, or a via from M1, over a new cell can block its pins,
-# and held it would leave the router a short, so such nets are released:
-# they keep their wires but the router may move them.
+# and held it would leave the router a short, so such nets are routed again
+# as well. Their wires are removed rather than left to the router: a net
+# that the router rips up with its old wires in place can stop it with
+# DRT-1231 on a pin of an untouched cell, as in run r08.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set reach [expr {[$block getDbUnitsPerMicron] / 10}]
 set cover {}
@@ -552,7 +554,8 @@ foreach net [$block getNets] {
     }
   }
   if {$blocking} {
-    lappend released $net [kfit_signature $shapes]
+    lappend released $net
+    odb::dbWire_destroy $wire
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -574,7 +577,7 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net [kfit_signature $shapes]
 }
-utl::info FLW 989 "[expr {[llength $released] / 2}] routed nets over the new cells are released to the router."
+utl::info FLW 989 "[llength $released] routed nets over the new cells lose their wires and are routed again."
 utl::info FLW 982 "[expr {[llength $held] / 2}] routed nets held as special wiring."
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_1_remap_drc.rpt -verbose 1]
@@ -584,7 +587,37 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-detailed_route {*}$route_args
+
+# A pin without an access point (DRT-1231) stops the router at the end of
+# its pass. Such a net loses its wires as well, and the route starts again.
+set route_log $::env(LOG_DIR)/5_1_remap_route.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} break
+  set stuck {}
+  set log [open $route_log]
+  foreach line [split [read $log] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend stuck [$iterm getNet]
+      }
+    }
+  }
+  close $log
+  if {$attempt >= 3 || ![llength $stuck]} {
+    error $message
+  }
+  foreach net [lsort -unique $stuck] {
+    utl::info FLW 993 "[$net getName] loses its wires after DRT-1231."
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 
 # The router ends with what it could not clear, and writes it to its report.
 set report [open $::env(REPORTS_DIR)/5_1_remap_drc.rpt]
@@ -616,14 +649,7 @@ foreach {net figures} $held {
 if {$changed} {
   utl::error FLW 984 "$changed held nets changed their wires."
 }
-set moved 0
-foreach {net figures} $released {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [kfit_signature [kfit_net_shapes $wire]] ne $figures} {
-    incr moved
-  }
-}
-utl::info FLW 990 "[expr {[llength $held] / 2}] held nets kept their wires; $moved of [expr {[llength $released] / 2}] released nets were routed again."
+utl::info FLW 990 "[expr {[llength $held] / 2}] held nets kept their wires."
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_1_remap_antennas.log
 global_connect
