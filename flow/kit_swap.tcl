@@ -1,5 +1,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
+# LIBERTY
+# The swaps start from banned cells, which only the kit's own Liberty
+# describes, and the timer's callback on swapMaster crashes on a cell that
+# it cannot find, so this step reads the kit's files in place of the
+# update's copies.
+foreach corner $::env(CORNERS) {
+  set key "[string toupper $corner]_LIB_FILES"
+  set ::env($key) [lmap file $::env($key) {
+    set kit [file join $::env(PLATFORM_DIR) lib NLDM [file tail $file]]
+    expr {[file exists $kit] ? $kit : $file}
+  }]
+}
+
 # START
 # The ECO begins from the frozen, signed-off database as it is, kept beside
 # the ECO's results so that every later step can be compared with it.
