@@ -536,11 +536,15 @@ proc kfit_over_new_cell {shape} {
 }
 
 # HELD NETS
-# The router also reads the guides of special nets and stops on them
-# (DRT-0218), so a held net's guides are set aside and put back after.
+# The router reads a special net's wiring from its special wires only, so a
+# held net gets its shapes copied as special wiring, and its own wire is
+# detached: on writing back, the router removes the wire of every net that
+# has one. It also reads the guides of special nets and stops on them
+# (DRT-0218), so those are set aside. All of it is put back after the route.
 set held {}
 set released {}
 set guides {}
+set wires {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
@@ -556,8 +560,26 @@ foreach net [$block getNets] {
   if {$blocking} {
     lappend released $net
     odb::dbWire_destroy $wire
-    continue
+  } else {
+    lappend held $net [kfit_signature $shapes]
+    dict set wires [$net getName] [list $wire $shapes]
   }
+}
+utl::info FLW 989 "[llength $released] routed nets over the new cells lose their wires and are routed again."
+
+# PIN ACCESS
+# Access points are found while every net is a plain one, because on
+# writing them back the router stops on a signal pin of a special net
+# (segmentation fault in dbITerm::setAccessPoint), and the route then reads
+# them from the database.
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+
+foreach {net signature} $held {
+  lassign [dict get $wires [$net getName]] wire shapes
   set swire [odb::dbSWire_create $net ROUTED]
   foreach shape $shapes {
     if {[lindex $shape 0] eq "via"} {
@@ -566,6 +588,8 @@ foreach net [$block getNets] {
       odb::dbSBox_create $swire {*}[lrange $shape 1 5] COREWIRE
     }
   }
+  dict set wires [$net getName] $wire
+  $wire detach
   set net_guides {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
@@ -575,11 +599,8 @@ foreach net [$block getNets] {
   dict set guides [$net getName] $net_guides
   $net clearGuides
   $net setSpecial
-  lappend held $net [kfit_signature $shapes]
 }
-utl::info FLW 989 "[llength $released] routed nets over the new cells lose their wires and are routed again."
 utl::info FLW 982 "[expr {[llength $held] / 2}] routed nets held as special wiring."
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_1_remap_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -587,6 +608,7 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+lappend route_args -no_pin_access
 
 # A pin without an access point (DRT-1231) stops the router at the end of
 # its pass. Such a net loses its wires as well, and the route starts again.
@@ -634,6 +656,7 @@ foreach {net figures} $held {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
+  [dict get $wires [$net getName]] attach $net
   foreach entry [dict get $guides [$net getName]] {
     lassign $entry layer via_layer x0 y0 x1 y1 congested jumper connected
     set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
