@@ -143,6 +143,15 @@ After global placement the unit centres fall where the plan puts them:
      - 594
      - 41, 38
 
+The pair stage's registers depart from the plan, which puts the stage and
+its pair table in the middle band beside the cosh and cos tables. The
+placed picture (``runs/placed.png``) shows them well south of the tables.
+On run r13's placed database the stage's 3,880 flops have their centroid
+at x = 51.0, y = 60.8 um, 67.6 um south of the tables' south end (y = 128.3
+um) and 15.7 um west of the cosh table. Most of them hold the pair table
+(``u_pair.pair_m2``, 3,168 flops), whose centroid lies 79.8 um south of the
+tables, and 61% of those sit in the west band.
+
 Pins
 ----
 
@@ -544,12 +553,19 @@ Flow and checks
      - ``6_final.odb``, ``6_final.gds``
    * - ``eco-swap``
      - kit-update ECO: copy of the frozen ``6_final.odb`` as
-       ``5_0_start.odb``, every banned instance swapped in place for the
+       ``5_0_start.odb``, every banned flop swapped in place for the
        same cell in an allowed threshold (``flow/kit_swap.tcl``)
+     - ``eco/5_0_swap.odb``
+   * - ``eco-remap``
+     - every banned AOI or OAI stack replaced by two allowed cells of the
+       same function, placed beside it by legalization with every other
+       cell locked, and only the touched nets routed again
+       (``flow/eco_remap.tcl``, see "Kit-update remap")
      - ``eco/5_route.odb``
    * - ``eco-repair``
-     - the ``repair`` stage on the updated kit: its layer RC, extraction
-       rules and banned cells, margins of 10 ps setup and the specification's 15 ps hold
+     - the ``repair`` stage on the updated kit: its Liberty copies, layer
+       RC, extraction rules and banned cells, margins of 10 ps setup and
+       the specification's 15 ps hold
      - ``eco/6_1_fill.odb``
    * - ``eco``
      - final report, extraction and GDS on the updated kit, utilization and
@@ -703,6 +719,118 @@ the limit (run r11 record).
 ``tests/cases``: ``placed_unmatched_port`` bounds a port that does not
 exist, and ``floorplan_turned_table`` turns the cos table to R0 and removes
 the jet table's channel.
+
+Kit-update remap
+----------------
+
+Under the stack rule the kit update bans AOI211 and AOI221, and the frozen
+database holds 377 of them (170 AOI211x1 and 207 AOI221x1 in every run
+from r13 on). Neither has an allowed cell of its footprint, so the ECO
+replaces each by two allowed cells of the same function
+(``flow/eco_remap.tcl``). The output cell keeps the banned instance's
+name, place and orientation, and a pre-stage (named with ``_pre``) feeds
+its last input through a new net (``_stack``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - banned cell
+     - form
+     - output cell
+     - pre-stage
+     - inputs on one stage
+   * - AOI211 (A1, A2, B, C)
+     - A
+     - AOI21 (A1, A2, n)
+     - OR2 (B, C)
+     - A1, A2
+   * - AOI211
+     - B
+     - NOR3 (n, B, C)
+     - AND2 (A1, A2)
+     - B, C
+   * - AOI221 (A1, A2, B1, B2, C)
+     - A
+     - AOI21 (A1, A2, n)
+     - AO21 (B1, B2, C)
+     - A1, A2
+   * - AOI221
+     - B
+     - AOI21 (B1, B2, n)
+     - AO21 (A1, A2, C)
+     - B1, B2
+   * - AOI221
+     - C
+     - NOR2 (n, C)
+     - AO22 (A1, A2, B1, B2)
+     - C
+
+The form is chosen by timing on the updated kit: the step extracts the
+database after the flop swaps with the update's rules, reads the setup
+slack at SS and the hold slack at FF of every input pin, and keeps the
+input group with the least setup slack on one stage. The other groups go
+through the pre-stage, which costs them a stage of delay and adds to
+their hold slack. A new cell on a path with less than 100 ps of setup
+(``KFIT_REMAP_FAST_SLACK``) takes the SLVT flavour, the others keep the
+banned cell's. An AO21 or AO22 pre-stage is itself an AOI stage behind an
+inverter, and NOR3 a stack of three, neither of which the rule names.
+The form per instance and the slacks that chose it are in
+``build/flow/reports/asap7/kfit/eco/5_1_remap_forms.rpt``.
+
+These are the only cells that change. The step removes the fillers within
+5 um and three rows of each new cell, locks every other cell, legalizes
+the new cells with ``detailed_placement`` and puts back every removed
+filler that no new cell overlaps, under its own name. The gaps left beside
+the new cells get fillers of the same flavour, widest first, because
+``filler_placement`` takes the restored fillers for empty space and places
+over them. The step fails when any other cell has moved.
+
+Routing starts from the routed database's global routes: the wires of
+every net on a new cell are removed and ``global_route -end_incremental``
+routes them again, after which the step compares the worst setup slack on
+the global routes with its value before the remap and stops before
+detailed routing when it fell by more than 5 ps
+(``KFIT_REMAP_SETUP_LOSS``). The estimate on global routes does not match
+extraction on this database, so the step judges what the remap takes
+rather than the sign. The detailed router then works on the touched nets
+only: in a session of its own every other routed net is made special, its
+wires copied as special wiring that the router treats as fixed, its own
+wire detached (on writing back, the router removes the wire of every net
+that has one) and its guides set aside, because the router stops on the
+guides of special nets (DRT-0218). Access points are found by
+``pin_access`` before any net is made special, and the route reads them
+with ``-no_pin_access``: with the router's own pin access, its write-back
+crashed in ``dbITerm::setAccessPoint`` on the signal pins of special nets,
+after a clean route of 14 minutes. A net with a wire or via on M1 or M2 over a new cell
+loses its wires and is routed again as well, since held it could block the
+cell's pins and leave a short. In a trial on r13's ECO database such nets
+were first left to the router with their wires in place, and the router
+stopped in its third pass with DRT-1231 on the scan enable pin of an
+untouched flop, as in run r08; a net so named loses its wires and the
+route starts again, at most three times. After the route the held nets get their wiring and guides
+back, and the step fails if any of them changed its shapes. The route runs
+under jemalloc at 14 threads like the route stage, and
+``scripts/route_memory.sh`` checks memory and swap before it
+(``ECO_ROUTE_MEMORY_GB``).
+
+Run r08 tried the other way, an incremental route over the whole die with
+every net free, and stopped three times with DRT-1231 on flops whose nets
+the repair had not touched, after 3 h 29 min at 47.4 GB. Held wiring
+keeps the router off those nets.
+
+The step also lists what sign-off's ``[frozen]`` check may find changed:
+the registers whose input cones hold a replaced cell, found forward from
+the output cells, and the output cells that legalization moved.
+``scripts/eco_frozen.py`` writes them into ``signoff/kfit_eco_frozen.toml``
+as the except list, and ``make eco`` fails when the committed file differs
+from the run's list. Outline, ports, pins, pin order, the clock tree, the
+grid's layers above M7, every other register cone and every other cell's
+place are kept. The equivalence and frozen checks read their references,
+the synthesized netlist and the start database, with the corners' Liberty,
+and the ECO's corners read the update's copies, which lack the banned
+cells that both references hold. Those items are open as tool items in
+``signoff/pending``, and ``make eco-kit-checks`` runs the same two checks
+on the kit's own Liberty, which describes both sides.
 
 Runs
 ----

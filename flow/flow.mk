@@ -80,7 +80,7 @@ FLOW_SCRIPTS_PLACE = $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR
 FLOW_SCRIPTS_CTS = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/kfit_func.sdc $(FLOW_DIR)/set_rc.tcl
 
 # STAGES
-.PHONY: synth floorplan gplace place cts grt route repair final eco-swap eco-repair eco flow-check flow-check-faults route-memory-faults
+.PHONY: synth floorplan gplace place cts grt route repair final eco-swap eco-remap eco-route eco-repair eco flow-check flow-check-faults route-memory-faults
 
 synth:
 	$(FLOW_STAGE) synth $(FLOW_RESULTS) $(FLOW_RESULTS)/1_synth.odb "DESIGN SYNTHESIS" \
@@ -193,26 +193,32 @@ eco-swap: $(if $(FLOW_ONLY),,final) kit-check
 	  $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/kit_swap.tcl RUN_LOG_NAME_STEM=5_0_kit_swap
 
 # The banned AOI and OAI stacks have no allowed twin of their footprint, so
-# each is replaced by two allowed cells (flow/eco_remap.tcl). Only the
-# touched nets are routed again, every other wire held, and the router runs
-# as in the route stage, on jemalloc and at a pinned thread count. The step
-# lists the cells that it removed and added, and [frozen] in
-# signoff/kfit_eco.toml excepts them by name (scripts/eco_frozen.py).
-ECO_REMAP_MEMORY_GB ?= 36
+# each is replaced by two allowed cells (flow/eco_remap.tcl). The step lists
+# the cells that it changed, and [frozen] in signoff/kfit_eco.toml excepts
+# them by name (scripts/eco_frozen.py). Only the touched nets are routed
+# again, every other wire held (flow/eco_route.tcl), and the router runs as
+# in the route stage, on jemalloc and at a pinned thread count.
 ECO_REMAP_SETTINGS = KFIT_REMAP_FAST_SLACK=100 KFIT_REMAP_SETUP_LOSS=5
+ECO_ROUTE_MEMORY_GB ?= 44
 ECO_FROZEN = signoff/kfit_eco_frozen.toml
 
 eco-remap: $(if $(FLOW_ONLY),,eco-swap)
-	scripts/route_memory.sh $(if $(wildcard $(ECO_RESULTS)/.eco-remap.sha256),0,$(ECO_REMAP_MEMORY_GB)) \
-	  $(FLOW_ROUTE_JEMALLOC) $(FLOW_ROUTE_MALLOC_CONF)
-	$(FLOW_STAGE) eco-remap $(ECO_RESULTS) $(ECO_RESULTS)/5_route.odb "DESIGN TIMING ROUTING ECO" \
+	$(FLOW_STAGE) eco-remap $(ECO_RESULTS) $(ECO_RESULTS)/5_1_remap.odb "DESIGN TIMING ROUTING ECO" \
 	  "$(ECO_RESULTS)/5_0_swap.odb $(ECO_RESULTS)/5_0_swap.sdc $(FLOW_DIR)/eco_remap.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc $(ECO_INPUTS)" -- \
-	  env LD_PRELOAD=$(FLOW_ROUTE_JEMALLOC) MALLOC_CONF=$(FLOW_ROUTE_MALLOC_CONF) \
 	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) $(ECO_REMAP_SETTINGS) \
 	  run RUN_SCRIPT=$(FLOW_DIR)/eco_remap.tcl RUN_LOG_NAME_STEM=5_1_remap
 	$(PYTHON) scripts/eco_frozen.py $(ECO_RESULTS)/5_1_remap_cells.txt $(ECO_FROZEN) --check
 
-eco-repair: $(if $(FLOW_ONLY),,eco-remap)
+eco-route: $(if $(FLOW_ONLY),,eco-remap)
+	scripts/route_memory.sh $(if $(wildcard $(ECO_RESULTS)/.eco-route.sha256),0,$(ECO_ROUTE_MEMORY_GB)) \
+	  $(FLOW_ROUTE_JEMALLOC) $(FLOW_ROUTE_MALLOC_CONF)
+	$(FLOW_STAGE) eco-route $(ECO_RESULTS) $(ECO_RESULTS)/5_route.odb "DESIGN ROUTING ECO" \
+	  "$(ECO_RESULTS)/5_1_remap.odb $(ECO_RESULTS)/5_1_remap_cells.txt $(ECO_RESULTS)/5_0_swap.sdc $(FLOW_DIR)/eco_route.tcl $(ECO_INPUTS)" -- \
+	  env LD_PRELOAD=$(FLOW_ROUTE_JEMALLOC) MALLOC_CONF=$(FLOW_ROUTE_MALLOC_CONF) \
+	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) \
+	  run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+
+eco-repair: $(if $(FLOW_ONLY),,eco-route)
 	$(FLOW_STAGE) eco $(ECO_RESULTS) $(ECO_RESULTS)/6_1_fill.odb "DESIGN TIMING ROUTING ECO" \
 	  "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_swaps.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc $(ECO_INPUTS)" -- \
 	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) \

@@ -46,22 +46,23 @@ script.
 | setup at TT and FF (func) | met | +326.6 ps, +372.0 ps | +316.1 ps, +369.8 ps |
 | hold (func and shift) | met at every corner; 15 ps at FF kept by the specification | FF +15.0 ps, TT +19.5 ps, SS +20.9 ps | FF +15.0 ps, TT +19.5 ps, SS +20.9 ps |
 | scan shift mode, both clocks 10 ns | met | setup +3.27 ns at SS, hold as func | setup +3.25 ns at SS, hold as func |
-| timing checks (slack, clocks, corners, parasitics, sdc, constrained, exceptions) | pass | all pass | all pass |
+| timing checks (slack, clocks, corners, parasitics, sdc, constrained, exceptions) | pass | all pass; paths through the tables are estimates, since their timing views are typical only | all pass; same note |
 | electrical | pass | pass; worst slew 0.259 ns at FF (limit 0.32 ns) | pass; worst slew 0.274 ns at FF |
-| static IR drop, workload activity | at most 2% per rail | VDD 1.57%, VSS 1.59% (11.1 mV) | VDD 1.57%, VSS 1.59% (11.1 mV) |
+| static IR drop, workload activity | at most 2% per rail | VDD 1.57%, VSS 1.59% (11.1 mV); an estimate, since the tables count only the power that their Liberty and the limits file state | VDD 1.57%, VSS 1.59% (11.1 mV); same note |
 | banned cells of the kit update (`make banned-count`) | 0 on the ECO database | 32 SLVT scan flops | 0 |
 | outline, pins, tables, grid kept by the ECO | unchanged | - | `[frozen]` passes; `make frozen-check`: 7 macros and 119,045 supply shapes equal the start |
 | triplets per 88-cycle window (`LANES` = 2) | 56 | 56 (bench `test=workload`) | same RTL |
 | fixed latency | at most 264 cycles | 252 cycles (bench) | same RTL |
 | bench, coverage, mutants | every run passes; 90% lines and branches | 15 of 15; 100% lines, 99.0% branches; mutants 93.3% (28 of 30), control 85% (17 of 20) | same |
-| gate-level bench, equivalence, RTL comparison | pass | pass | pass |
+| gate-level bench, equivalence, RTL comparison | pass | pass; equivalence and RTL comparison with `scan_en` and `scan_mode` at 0 only, `scan_out` not compared | pass; same note |
 | utilization after scan and global placement | 56% | 55.93% (`scripts/utilization.tcl`); 64.10% routed | 64.10% routed |
 | outline | 1.4:1, fixed at RTL freeze | die 241.542 x 172.53 um (41,673 um2), core 235.494 x 168.21 um | same |
-| cells | limits file | 137,999 synthesized, 152,958 placed | 152,958 placed |
+| cells | limits file (100,000); 50,000 planned | 137,999 synthesized and 152,958 placed, against the 50,000 planned | 152,958 placed, against the 50,000 planned |
 | SLVT share | at most 35% of cells | 4.0% (6,122 cells) | 4.0% (6,090 cells) |
 | routing | signals on M1 to M7, no router violation | M2 to M7, 605 mm; 0 violations; routing rules pass | same wires |
-| DRC, LVS | no class of error beyond a stock block's | pass | pass |
-| power (workload) | reported | 60.7 mW | 60.8 mW |
+| DRC | no class of error beyond a stock block's | pass on 90 of the die's 450 windows (sampled); 74,922 markers in 16 rules that stock blocks break too, not judged; tables as black boxes | same |
+| LVS | no class of error beyond a stock block's | pass; asap7 has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted; tables as black boxes | same |
+| power (workload) | reported | 60.7 mW; an estimate, as the tables' power is only what their Liberty and the limits file state | 60.8 mW; same note |
 | clock tree (`scripts/clock_tree.tcl`) | insertion under 400 ps, skew under 114 ps | **fail**: insertion 301.2 to 405.1 ps, skew 153.0 ps | **fail**: insertion 307.8 to 413.4 ps, skew 155.2 ps |
 | scan shift simulation (`scripts/scan_shift.sh`) | every chain shifts | 8 of 8 chains | 8 of 8 chains |
 | pins, chains, wire layers (`scripts/check_floorplan.py --final`) | plan | pass | pass |
@@ -92,11 +93,17 @@ configurations.
   route-memory-faults`).
 - At one lane the triplet cap is 27, not the 29 of the requirements (see
   the specification, "Triplet cap and throughput"); the design uses two lanes.
-- The kit update's ban of AOI and OAI cells with three-input stacks is read
-  as the cells with an input group of three. A wider reading would also ban
-  AOI211 and AOI221, which the database holds (377 in r07) and which have
-  no allowed cell of the same function (integration notes, "Known
-  limitations and open items").
+- The kit update bans AOI and OAI cells with three-input stacks, a stack
+  being a chain of transistors in series. An AOI or OAI cell whose name
+  gives the group sizes g1 to gk has a stack of the largest group in one
+  network and of k in the other, and it is banned when either is 3 or more.
+  That leaves AOI21, AOI22, OAI21 and OAI22, and bans AOI211 and AOI221,
+  which r13's synthesized netlist and both its final databases hold 377
+  times (170 AOI211x1, 207 AOI221x1). AO and OA cells and NAND3 and NOR3
+  are not named and stay allowed. The banned-cell counts of r13 in the
+  targets table were taken under an earlier, narrower reading (an input
+  group of three). The ECO replaces each banned instance by allowed cells
+  of the same function (specification, "Margins for the kit update").
 
 ## Open items
 
@@ -153,13 +160,15 @@ make grt           # global route and repair
 make route         # detailed route and fill cells (needs jemalloc and 44 GiB of memory and swap)
 make final         # repair on the routed database (threshold swaps for slew and hold), final report and GDS
                    # (FLOW_ECO=0 skips the repair; KFIT_ECO_REROUTE=1 lets it add buffers and reroute)
-make eco           # kit-update ECO on a copy of the frozen database: swap, repair, final report, GDS
+make eco           # kit-update ECO on a copy of the frozen database: flop swaps, AOI/OAI stack remap with
+                   # routing of the touched nets only (44 GiB of memory and swap), repair, final report, GDS
 make signoff       # everything from a clean checkout, both signoff runs and our own checks
 make views         # hand-off views of the frozen database in build/views/frozen
 make views-eco     # hand-off views of the ECO database in build/views/eco, on the updated kit
 make kit-check     # the kit update applied into build/kit and checked against the kit
 make banned-count  # banned-cell count of a database by class (BANNED_ODB=...)
 make frozen-check  # macros and supply shapes of the ECO database against its start
+make eco-kit-checks # sign-off's equiv and frozen on the ECO database with the kit's own Liberty
 ```
 
 Each own check has a fault case that it must fail on: `make
@@ -177,6 +186,6 @@ side by side (every check, both modes, every corner) and then our own
 checks: the scan shift simulation, the four-state Icarus run, the clock tree
 limits, the SLVT share, and utilization, pin edges, chains and wire layers
 of the routed database; on the ECO database the same checks but the
-four-state run, the banned-cell count and the frozen macro and grid check
-(`make eco-checks`). The block is flat, so there is no flat-timing
+four-state run, the banned-cell count, the frozen macro and grid check and
+`make eco-kit-checks` (`make eco-checks`). The block is flat, so there is no flat-timing
 script. `build/` should be a link to a scratch folder outside the checkout.
