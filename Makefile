@@ -91,7 +91,7 @@ eco-checks:
 	$(MAKE) eco-kit-checks || status=1; \
 	exit $$status
 
-# Sign-off's equivalence and frozen checks read their references, the
+# Sign-off's equivalence, size and frozen checks read their references, the
 # synthesized netlist and the start database, with the corners' Liberty.
 # The ECO's corners read the update's copies, which lack the banned masters
 # that both references hold, so those checks stay open there
@@ -100,7 +100,7 @@ eco-checks:
 ECO_KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 eco-kit-checks:
-	signoff run signoff/kfit_eco.toml --only equiv,frozen -D libs=$(ECO_KIT_LIBS) \
+	signoff run signoff/kfit_eco.toml --only equiv,size,frozen -D libs=$(ECO_KIT_LIBS) \
 	  --out build/signoff/kfit_eco.kit_libs -j $(SIGNOFF_CORES)
 
 # SCAN SHIFT
