@@ -176,13 +176,20 @@ covers it.
        clock gate and broke equivalence, the gate-level bench, power and IR
        drop.
      - serious
-     - A designed clock structure: gates split and placed beside their
-       flops, balanced levels, and the buffer list taken from the tree
-       report. Every SRAM clock pin reaches ``clk`` through buffers and
-       inverters only.
-     - own clock tree limits (``scripts/clock_tree.tcl``), and ``signoff``
-       equiv, gatesim and clocks on the next full run; hold-buffer count in
-       the runs table
+     - Open. In the flow each clock gate is split into copies of at most
+       20 flops, and every copy is placed at the centre of its flops
+       (``flow/clock_gates.tcl``), which turned 116 gates into 648 in r13.
+       The tree builder then runs on the flow's stock settings, with no
+       buffer list and no level balancing. The SRAM clock pins
+       are taken off the clock net before the tree is built, and after it
+       each is hung on a buffer of its own, a copy of the nearest ungated
+       leaf buffer driven from that leaf's net (``flow/post_cts.tcl``), so
+       every SRAM clock pin reaches ``clk`` through buffers and inverters
+       only. The limits are still missed (R25).
+     - own clock tree limits (``scripts/clock_tree.tcl``), failing in r13
+       (insertion 301.2 to 405.1 ps, skew 153.0 ps on the frozen
+       database); ``signoff`` equiv, gatesim and clocks pass in r13;
+       hold-buffer count in the runs table
    * - R17
      - Setup repair aimed at 10 ps, while the specification keeps 30 ps of
        setup slack at SS for the kit update. r06 signs off with +18 ps, and
@@ -245,3 +252,99 @@ covers it.
        ``rtl/kfit_regs_core.sv``, so it stays binary. The table clock hook
        takes ungated leaves only.
      - ``signoff`` rtl and equiv on the next full run
+
+Review of release 1.2
+---------------------
+
+The review of release 1.2 (run r13) added R22 to R26. Run r15 was to be
+release 1.3 and is named below as the evidence. Its ECO database fails
+sign-off on routing and DRC, so release 1.3 is not cut and R22 stays open
+for that. R16 and R25 stay open, and the clock tree is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22
+     - The kit update's "AOI and OAI cells with three-input stacks" was
+       read as the cells with an input group of three. That bans no cell
+       the design could use, since every such master is an xp33, xp5 or
+       xp67 cell that the flow keeps out anyway. AOI211 and AOI221 have a
+       stack of three in one network, where their groups are in series,
+       and the synthesized netlist of r13 holds 377 of them (170 AOI211x1,
+       207 AOI221x1).
+     - serious
+     - Ban by stack depth. For the group sizes g1 to gk in the cell's name,
+       the cell is banned when the largest group or k is 3 or more, which
+       leaves AOI21, AOI22, OAI21 and OAI22. AO and OA cells and NAND3 and
+       NOR3 stay allowed. The ECO replaces each banned instance by allowed
+       cells of the same function, legalizes them with ECO placement and
+       routes only the nets it touched.
+     - Partly met. ``make kit-check-fault`` (the kit-update check fails on
+       the narrow reading) and ``make banned-count-fault`` (a fault case
+       for each class) on r15's build; ``make banned-count`` at 0 on r15's
+       ECO database (409 on the frozen one); ``signoff`` equiv, size and
+       frozen pass on the kit's Liberty (``make eco-kit-checks``) and are
+       open as tool items on the copies. Open: the ECO route leaves 197
+       routing and 3 DRC violations against held wires (run r15 record)
+   * - R23
+     - The ECO's sign-off corners read the kit's stock Liberty, which holds
+       every banned master.
+     - serious
+     - The kit update writes copies of the Liberty without the banned
+       masters. The ECO flow, the ECO's sign-off corners and the ECO's
+       views read the copies.
+     - ``signoff run`` of the ECO configuration on the copies in run r15:
+       timing passes at every corner (setup at SS +18.3 ps, hold at FF
+       +15.04 ps); ``make kit-check``, which checks that the copies hold
+       every allowed master and no banned one, and its fault case with
+       AOI211x1 kept
+   * - R24
+     - The release commit was never built end to end. Release 1.2 is run
+       r13 on commit ``e5739cf``, and the later commits that change the
+       flow were run only in part (``9a7dade`` from detailed routing on in r14,
+       ``d9e6698`` through global placement in CI).
+     - serious
+     - Each release is one ``make signoff`` from a clean checkout of the
+       release commit with an empty build folder, and its figures are
+       compared with the README.
+     - Partly met. Run r15 built the frozen database from an empty build
+       folder on commit ``35b3310``, and every database up to the final
+       one equals r13's byte for byte; its ECO stages ran on later commits
+       in the same build folder, so r15 is not one ``make signoff`` on a
+       single commit (run r15 record)
+   * - R25
+     - R16's row claimed balanced levels and a buffer list taken from the
+       tree report, which the flow does not set. The five tree structures
+       were tried on r06's placement with placement parasitics, and none
+       of them attacked the depth of the tree.
+     - serious
+     - Open. R16 stays open and says what landed. The next trials change
+       one thing at a time, on the current placement with extracted
+       parasitics: skew reported apart for register to register and for a
+       gate to its own flops, stronger gates for the copies, a trunk from
+       the clock pin to the die centre, and the SRAM clock pins as ordinary
+       sinks. The clock tree is not changed in release 1.3.
+     - own clock tree limits (``scripts/clock_tree.tcl``) on each trial
+   * - R26
+     - The README's DRC and LVS rows dropped sign-off's notes, and its
+       cells row hid the planned 50,000. The integration notes quoted r07
+       figures for the current design. The banned-cell count's fault case
+       covered an SLVT clock gate only. The placed picture shows the pair
+       stage's registers 60 to 70 um south of the cosh and cos tables,
+       which the physical design notes did not say.
+     - minor
+     - The README carries sign-off's notes into the rows they qualify (DRC
+       windows sampled, no LVS deck, SRAM views typical only) and gives
+       the planned 50,000 beside the cell counts. The integration notes
+       quote r13. The fault cases of the banned-cell count cover every
+       class (R22). The physical design notes give the pair stage's place
+       as measured on r13's placed database.
+     - README targets table and the documents against the runs table,
+       ``runs/signoff.csv`` and the r15 record; ``make
+       banned-count-fault`` on r15's build, each of its six cases failing

@@ -15,17 +15,16 @@ given in the interface document.
 
 The block is a flat ASAP7 hard macro with seven SRAMs inside. Its die is
 241.542 x 172.53 um (41,673 um2), and the core is 235.494 x 168.21 um with
-its lower left corner at 3.024, 2.16 um (final database of run r07). The
+its lower left corner at 3.024, 2.16 um (final database of run r13). The
 core clock ``clk`` runs at 880 MHz and the APB clock ``pclk`` at 100 MHz,
 asynchronous to it. One supply pair, ``VDD`` and ``VSS``, feeds the whole
 block at 0.7 V nominal. Timing is judged at the slow (SS, 0.63 V, 100 C),
 typical and fast (FF, 0.77 V, 0 C) corners. Release 1.2 consists of the
 frozen database and the database of the ECO that absorbs the kit update. The ECO keeps the outline,
 the pins, the tables and the power grid, so what follows on placing,
-connecting and powering the block holds for both. Positions, clock arrivals
-and the grid are given for the final database of run r07, whose floorplan,
-pins and grid runs r10 and r11 rebuilt unchanged. The handed-over figures
-below are of run r13.
+connecting and powering the block holds for both. Positions, clock
+arrivals, the grid and every other figure below are of run r13, the run of
+release 1.2, unless a row or sentence names another run.
 
 Ports
 -----
@@ -40,9 +39,10 @@ centre to centre.
 
 The pin placer ordered the pins within each edge segment after the cells
 placed so far, so the bits of a bus are not in order along the edge. The
-tables give each pin as it lies in the final database of run r07, in order
-from the die's lower left corner. The function column names the field of
-the object or candidate word that a bit belongs to.
+tables were generated from the final database of run r07, and every pin
+lies at the same place in the final database of run r13. They list the
+pins in order from the die's lower left corner. The function column names
+the field of the object or candidate word that a bit belongs to.
 
 .. include:: ports_by_edge.rst
 
@@ -54,6 +54,7 @@ clock      period                  uncertainty    drives
 ========== ======================= ============== ===========================================
 ``clk``    1136.4 ps (880 MHz),    35 ps setup,   every register but the APB slave: 21,082
            10 ns in scan shift     10 ps hold     flops, 648 clock gates and the seven tables
+                                                  (run r13)
 ``pclk``   10 ns (100 MHz) in      300 ps setup   the APB slave, its synchronizers and scan
            both modes              and hold       chain 7 (88 flops)
 ========== ======================= ============== ===========================================
@@ -67,18 +68,20 @@ bound each such path to one ``clk`` period with ``-ignore_clock_latency``
 and remove its hold check. The top needs no exception of its own for
 these paths, since the block's constraints carry them.
 
-The clock trees of r07 reach the registers at the times below, measured
-on the final database of r07 with its SPEF and the functional constraints,
-from the edge at the clock pin with the constraints' BUFx4 driver. Each
-register's arrival is taken midway between early and late.
+The clock trees of run r13 reach the registers at the times below,
+measured on the frozen final database of r13 with its SPEF and the
+functional constraints, from the edge at the clock pin with the
+constraints' BUFx4 driver. Each register's arrival is taken midway between
+early and late. Clock gates and tables are not counted, as in the
+constraints' ``at_mean_arrival``.
 
 ========== ====== ================= ===============
 clock      corner mean arrival (ps) registers (ps)
 ========== ====== ================= ===============
-``clk``    SS     349               324 to 375
+``clk``    SS     349               324 to 376
 ``clk``    FF     224               202 to 248
 ``pclk``   SS     75                74 to 77
-``pclk``   FF     47                46 to 49
+``pclk``   FF     47                46 to 48
 ========== ====== ================= ===============
 
 Each reset pin goes to a two-flop synchronizer of its own domain and
@@ -132,9 +135,9 @@ not from the clock pin. Each constraint file names as its reference the
 register whose clock arrives nearest the mean at every corner
 (``at_mean_arrival`` of the sign-off package), so the budgets follow the
 tree. An input delay of 500 ps asks the top to have the object word at its
-pins 500 ps after the edge reaches the registers, which with the r07 tree
-at SS is about 849 ps after the edge at the ``clk`` pin. An output delay
-of 620 ps leaves that much to the top before the next edge, so the
+pins 500 ps after the edge reaches the registers, which with the tree of
+run r13 at SS is about 849 ps after the edge at the ``clk`` pin. An output
+delay of 620 ps leaves that much to the top before the next edge, so the
 candidate word is at its pins by 516.4 ps after the mean arrival. The
 smallest delays of 0 mean that a word launched at an edge changes no
 earlier than that edge's mean arrival, on the inputs and on the outputs
@@ -174,7 +177,7 @@ The block pins are the M9 straps, 22 for each net, 1.6 um wide and 10.8 um
 apart, over the full core height from y = 2.151 to 170.379 um. ``VSS`` and
 ``VDD`` alternate with their centres 3.2 um apart. The first ``VSS`` strap
 is centred at x = 7.024 um and the last ``VDD`` strap at x = 237.024 um
-(supply table above, final database of r07). The top lands its supply on
+(final database of run r13). The top lands its supply on
 these straps from above. Signals inside use M2 to M7, and M8 and M9 carry
 only the grid.
 
@@ -184,7 +187,7 @@ counts 2.0 mW for each 256x32 table and 0.8 mW for each 64x28 table, 11.6
 mW in all.
 
 ========================================================== ===============================
-figure (run r07)                                           value
+figure (run r13, frozen database)                          value
 ========================================================== ===============================
 power on the bench workload, typical corner, 880 MHz,      60.7 mW
 tables included
@@ -212,9 +215,9 @@ chain         clock    flops  at ``scan_out``
 7             ``pclk`` 88     true
 ============= ======== ====== ===============
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths were
-counted by walking each chain back from its ``scan_out`` through the final
-database of r07.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are
+those of run r13, whose final floorplan check traced every chain through the
+final database and found each as long as the flow's chain list.
 
 The kit's scan flop (SDFH) has only an inverted output, so every flop of a
 chain inverts and the path has no other inverting cell. A bit applied at
@@ -227,7 +230,8 @@ for this, while hand-written patterns for chains 0 and 3 must be inverted.
 Shift is timed by its own constraints. Both clocks run at 10 ns,
 ``scan_mode`` and ``scan_en`` are held at 1, and every port has 5 ns in and
 out. No chain crosses clocks, so the two shift clocks need no phase
-relation. In r07 shift closed with +3.27 ns of setup and +7.3 ps of hold.
+relation. In run r13 shift closed with +3.27 ns of setup at SS on the
+frozen database, and hold in both modes with +15.0 ps at FF.
 Capture has no constraint file of its own.
 
 ``make scan-shift`` simulates the shift on the final netlist. It writes the
@@ -235,7 +239,7 @@ netlist from the database, builds it in Verilator with the kit's cell
 models, shifts a pattern of twice the longest chain from an all-zero and an
 all-one start state, and checks that each ``scan_out`` repeats its
 ``scan_in`` after the chain's length, with the polarity of the netlist.
-In r07 all 8 chains passed without a mismatch. ``make scan-shift-fault``
+In run r13 all 8 chains passed on both databases. ``make scan-shift-fault``
 shows it failing on a copy with one link of chain 3 moved.
 
 Views
@@ -276,34 +280,39 @@ shift mode, which is timed on the netlist with its SPEF and
 
 The LEF blocks M1 to M9 over the bounding box of the block's shapes, from
 the die's lower left corner to the full width and y = 171.194 um, so the
-top routes nothing across the block (LEF written from the final database
-of r07). On r13's databases, ``make views`` and ``make views-eco`` wrote
+top routes nothing across the block (LEF of the frozen database of run
+r13). On r13's databases, ``make views`` and ``make views-eco`` wrote
 and read back every view, the ECO's on the updated kit's extraction rules
 and layer RC.
 
 Handed-over figures
 -------------------
 
-Both databases come from run r13 (2026-12-25, commit ``e5739cf``), one
-``make signoff`` from an empty build folder, with the repair on the routed
-database, the finishing and the kit-update ECO. The frozen database is on
-the original kit and the ECO one on the updated kit. Both gave SIGNOFF
-PASS. Slacks
-are the worst of ``signoff run`` on extracted parasitics with the locked
-limits, 5% OCV and the stated uncertainties, in ps.
+Both databases come from run r15 (2026-12-26): the frozen one from an empty
+build folder on commit ``35b3310``, byte for byte r13's, and the ECO one on
+commit ``23cccc7``, the kit update under the stack rule. The frozen
+database is on the original kit and gave SIGNOFF PASS. The ECO database is
+on the update's Liberty copies and extraction rules and meets every timing
+target, but its sign-off fails on routing and DRC (197 and 3 violations
+against wires that its route held; see "Known limitations and open
+items"), so it is not a release. Slacks are the worst of ``signoff run`` on
+extracted parasitics with the locked limits, 5% OCV and the stated
+uncertainties, in ps.
 
 ========================================== ======================== ========================
 figure                                     frozen database          ECO database
 ========================================== ======================== ========================
-setup, func, SS / TT / FF                  +48.7 / +326.6 / +372.0  +20.1 / +316.1 / +369.8
-hold, func and shift, SS / TT / FF         +20.9 / +19.5 / +14.9    +20.9 / +19.5 / +14.1
+setup, func, SS / TT / FF                  +48.7 / +326.6 / +372.0  +18.3 / +316.2 / +370.0
+hold, func and shift, SS / TT / FF         +20.9 / +19.5 / +15.0    +20.9 / +19.6 / +15.0
 setup, shift, SS                           +3,268                   +3,250
 static IR drop, VDD / VSS (workload)       1.57% / 1.59%            1.57% / 1.59%
-banned cells of the kit update             32 SLVT scan flops       0
-cells in the final netlist                 152,958                  152,958
-utilization, routed / after placement      64.10% / 55.93%          64.10%
-SLVT share                                 4.0%                     4.0%
-``clk`` insertion, SS                      301.2 to 405.1           307.8 to 413.4
+banned cells under the stack rule          409 (32 SLVT scan flops, 0
+                                           170 AOI211x1,
+                                           207 AOI221x1)
+cells in the final netlist                 152,958                  153,335
+utilization, routed / after placement      64.10% / 55.93%          64.13%
+SLVT share                                 4.0%                     4.2%
+``clk`` insertion, SS                      301.2 to 405.1           308.6 to 414.2
 ``clk`` skew, SS                           153.0                    155.2
 ``pclk`` insertion and skew, SS            67.2 to 83.5, 9.2        67.9 to 84.4, 9.4
 ========================================== ======================== ========================
@@ -311,35 +320,48 @@ SLVT share                                 4.0%                     4.0%
 The clock figures come from ``scripts/clock_tree.tcl`` on each database's
 extracted wires, the cell count and SLVT share from
 ``scripts/slvt_share.tcl``, utilization from ``scripts/utilization.tcl``
-and the banned-cell count from ``make banned-count``.
+and the banned-cell counts from ``make banned-count``.
 
 Known limitations and open items
 --------------------------------
 
-- Both databases pass ``signoff run`` (run r13). The design is still not
-  signed off in the full sense, because our own clock tree check fails, as
-  below.
+- The frozen database passes ``signoff run`` (run r15, as r13). The ECO
+  database of run r15 fails it on routing and DRC: its route held every
+  net it did not touch as special wiring, against which the router does
+  not check corner spacing and end-of-line keep-out, and sign-off found 197
+  such violations between new and held wires and 3 DRC markers. A repair
+  pass with every net plain is the next step, so the ECO database of run
+  r15 is not handed over as a release. Equivalence, size, the synthesized
+  netlist's gate-level build and the frozen comparison are open there as
+  tool items (they read references that hold banned cells with the
+  update's Liberty) and pass on the kit's Liberty.
 - The clock trees miss our own limits: insertion up to 405 ps against
-  400 ps and skew 153.0 ps against 114 ps on the frozen database, the worst
-  pair a flop launching into a clock gate's enable. Sign-off timing passes
-  with them.
+  400 ps and skew 153.0 ps against 114 ps on the frozen database of run
+  r15 (as r13), the worst pair a flop launching into a clock gate's enable.
+  Sign-off timing passes with them.
 - Hold at FF closes at the 15 ps margin of the specification and no more
   (+15.0 ps on both databases), so the top should not rely on more hold
   margin inside the block. 790 of the frozen database's flops are RVT, 559
-  of them swapped for hold on the routed database, and 793 of the ECO
-  database's. One leaf clock buffer of the event store's gated branch is
+  of them swapped for hold on the routed database; run r15's ECO swapped
+  four more. One leaf clock buffer of the event store's gated branch is
   SLVT, so that its eight flops are clocked a little earlier.
 - The block holds about 138,000 synthesized cells against the 50,000 of
   the plan. The area recovery in the specification (about 17% of the cell
   area) is the first job after release 1.2 and will come with an outline
   of its own, so a later release will not fit this footprint.
-- The kit update bans AOI and OAI cells with three-input stacks, which we
-  read narrowly as the cells with an input group of three. The banned-cell
-  count finds none of those and no xp33 cell on either database, and the 32
-  SLVT scan flops of the frozen database are swapped to LVT in the ECO
-  (r13, as in r11 and r12). A
-  wider reading would also ban AOI211 and AOI221, of which r07's database
-  held 377, and those have no allowed twin of the same function.
+- The kit update bans AOI and OAI cells with three-input stacks. A stack
+  is a chain of transistors in series, and an AOI or OAI cell whose name
+  gives the group sizes g1 to gk has a stack of the largest group in one
+  network and of k in the other, so it is banned when either is 3 or more.
+  That leaves AOI21, AOI22, OAI21 and OAI22, and bans AOI211 and AOI221.
+  AO and OA cells and NAND3 and NOR3 are not named and stay allowed.
+  Release 1.2's ECO was made under a narrower reading, the cells with an
+  input group of three. It swapped the frozen database's 32 SLVT scan flops
+  to LVT, but both databases of run r13 still hold 377 AOI211 and AOI221
+  cells (170 AOI211x1, 207 AOI221x1). The ECO of run r15 replaces each by
+  two allowed cells of the same function, with ECO legalization and
+  routing of the touched nets only, and leaves 0 banned instances, with
+  the routing misses above.
 - Release 1.2 is cut from run r13 with these items open (release note).
   Releases 1.0 and 1.1 were cut from runs r11 and r12, with the same wires
   and placement.

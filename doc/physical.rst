@@ -724,8 +724,8 @@ Kit-update remap
 ----------------
 
 Under the stack rule the kit update bans AOI211 and AOI221, and the frozen
-database holds 377 of them (170 AOI211x1 and 207 AOI221x1 in every run
-from r13 on). Neither has an allowed cell of its footprint, so the ECO
+database holds 377 of them (170 AOI211x1 and 207 AOI221x1 in runs r13
+and r15). Neither has an allowed cell of its footprint, so the ECO
 replaces each by two allowed cells of the same function
 (``flow/eco_remap.tcl``). The output cell keeps the banned instance's
 name, place and orientation, and a pre-stage (named with ``_pre``) feeds
@@ -797,21 +797,34 @@ only: in a session of its own every other routed net is made special, its
 wires copied as special wiring that the router treats as fixed, its own
 wire detached (on writing back, the router removes the wire of every net
 that has one) and its guides set aside, because the router stops on the
-guides of special nets (DRT-0218). Access points are found by
-``pin_access`` before any net is made special, and the route reads them
-with ``-no_pin_access``: with the router's own pin access, its write-back
-crashed in ``dbITerm::setAccessPoint`` on the signal pins of special nets,
-after a clean route of 14 minutes. A net with a wire or via on M1 or M2 over a new cell
+guides of special nets (DRT-0218). The held nets' cell pins are
+disconnected for the route, so that the router takes them as pins of no
+net and keeps clear of them: with them on special nets, its write-back
+crashed in ``dbITerm::setAccessPoint`` after a clean route of 14 minutes,
+and with access points found beforehand by ``pin_access`` and the route on
+``-no_pin_access`` its first pass took 22 minutes and 46.2 GB and left
+10,433 violations, against about 4 minutes and 5,267 (run r15 record).
+Pins, wires and guides are put back after the route.
+
+The hold has a cost that sign-off showed in run r15: the router does not
+check corner spacing and end-of-line keep-out against special wiring, so
+it finished with 0 violations of its own while sign-off found 197 of
+those rules broken between new and held wires, and 3 DRC markers. The
+ECO database of r15 therefore fails sign-off. The next step is a repair
+pass on the routed ECO database with every net plain again, in which the
+router sees those violations, as a scripted stage after ``eco-route``. A net with a wire or via on M1 or M2 over a new cell
 loses its wires and is routed again as well, since held it could block the
 cell's pins and leave a short. In a trial on r13's ECO database such nets
 were first left to the router with their wires in place, and the router
 stopped in its third pass with DRT-1231 on the scan enable pin of an
 untouched flop, as in run r08; a net so named loses its wires and the
-route starts again, at most three times. After the route the held nets get their wiring and guides
-back, and the step fails if any of them changed its shapes. The route runs
-under jemalloc at 14 threads like the route stage, and
-``scripts/route_memory.sh`` checks memory and swap before it
-(``ECO_ROUTE_MEMORY_GB``).
+route starts again, at most three times. After the route the held nets
+get their wiring and guides back, and the step fails if any of them
+changed its shapes. The route runs under jemalloc at 14 threads like the
+route stage, and ``scripts/route_memory.sh`` checks memory and swap before
+it (``ECO_ROUTE_MEMORY_GB``, 44 GiB). In run r15 it routed 3,092 nets in
+11 min 26 s at a peak of 43.1 GB, in 7 passes. The route is pinned to its
+thread count, but no second run has yet shown that it repeats exactly.
 
 Run r08 tried the other way, an incremental route over the whole die with
 every net free, and stopped three times with DRT-1231 on flops whose nets
@@ -825,12 +838,12 @@ the output cells, and the output cells that legalization moved.
 as the except list, and ``make eco`` fails when the committed file differs
 from the run's list. Outline, ports, pins, pin order, the clock tree, the
 grid's layers above M7, every other register cone and every other cell's
-place are kept. The equivalence and frozen checks read their references,
-the synthesized netlist and the start database, with the corners' Liberty,
-and the ECO's corners read the update's copies, which lack the banned
-cells that both references hold. Those items are open as tool items in
-``signoff/pending``, and ``make eco-kit-checks`` runs the same two checks
-on the kit's own Liberty, which describes both sides.
+place are kept. The equivalence, size and frozen checks read their
+references, the synthesized netlist and the start database, with the
+corners' Liberty, and the ECO's corners read the update's copies, which
+lack the banned cells that both references hold. Those items are open as
+tool items in ``signoff/pending``, and ``make eco-kit-checks`` runs the
+same three checks on the kit's own Liberty, which describes both sides.
 
 Runs
 ----

@@ -25,6 +25,24 @@ SLVT so that the event store's gated flops are clocked earlier. The ECO
 database also gives three more launching flops their RVT twin. Setup at SS
 is unchanged.
 
+Release 1.3, not cut
+--------------------
+
+Release 1.3 was to carry the kit update under the stack rule, which bans
+AOI211 and AOI221 as well, and the ECO signed off on Liberty copies without
+the banned masters. Run r15 built it (``runs/r15_release.rst``):
+
+- The frozen database, rebuilt from an empty build folder on commit
+  ``35b3310``, equals release 1.2's byte for byte and gave SIGNOFF PASS.
+- The ECO (commit ``23cccc7``) replaced the 377 AOI211 and AOI221 cells
+  by 754 allowed cells beside them, swapped the 32 SLVT flops in place and
+  left 0 banned instances. Timing passes on the update's Liberty at every
+  corner (setup at SS +18.3 ps, hold at FF +15.04 ps).
+- Its sign-off fails on routing (197 violations) and DRC (3 markers)
+  between wires of the ECO route and the wires it held, so release 1.3 is
+  not cut. Release 1.2 below stays the last release, and its ECO database
+  holds the 377 cells that the stack rule bans.
+
 Contents
 --------
 

@@ -219,7 +219,8 @@ The kit update raises wire capacitance by 12% on M1 to M3 and by 8% on M4
 to M7, and bans the SLVT flops, the xp33 drive strengths and the three-input
 AOI and OAI stacks. The outline, pins, macros and grid stay fixed through
 it. We therefore keep setup slack at the slow corner and whitespace in the
-frozen design, so that the ECO can resize and swap cells in place.
+frozen design, so that the ECO can resize, swap and replace cells inside
+the fixed outline.
 
 - Setup: the frozen design is to close with at least 30 ps of setup slack at
   SS. A stage of about 1 ns carries roughly a third of its delay in wire
@@ -245,21 +246,161 @@ The SLVT gates are therefore banned with the SLVT flops and latches. The
 design's gates are the RTL's ``ICGx1_ASAP7_75t_R`` (RVT) and their copies,
 so the ban hits none of them, and the ECO must not swap one to SLVT.
 
-We read "AOI and OAI cells with three-input stacks" as the cells with an
-input group of three, whose AND or OR of three inputs is a series stack of
-three transistors in one network (AOI31, AOI33, AOI311, OAI33, OAI331 and
-the like, 80 masters). A wider reading would count any series stack of
-three, which the second network of AOI211, AOI221 and their OAI twins also
-has, and by the same measure NAND3 and NOR3, which the rule does not name.
-We keep the narrow reading for two reasons. The rule names only AOI and OAI
-cells, so it is about the gate's input groups and not about stack depth in
-general. And the ECO must swap each banned cell for an allowed cell of the
-same function, which exists for every cell that the narrow reading bans but
-for no AOI211 or AOI221, so the wider reading could not be met without
-changing the logic. Every master of the narrow class is an xp33, xp5 or
-xp67 cell, which the frozen flow keeps out as DONT_USE, so the frozen
-database holds none of them. It holds 212
-AOI211 and AOI221 cells (run r06), which the wider reading would ban.
+The update bans "AOI and OAI cells with three-input stacks". A stack is a
+chain of transistors in series. The digits of an AOI or OAI name give the
+sizes of its input groups, g1 to gk. Each group is a series chain in one
+network and a parallel set in the other, and the groups combine the other
+way round, so one network has a stack of max(g) and the other a stack of
+k. A cell is banned when either is 3 or more. Of the kit's AOI and OAI
+cells this leaves AOI21, AOI22, OAI21 and OAI22 at x1 and xp5 (their xp33
+cells fall under the xp33 ban). AOI211 and AOI221 are banned, because
+their three groups are in series in the pull-up network. Synthesis uses
+them on the original kit, and the synthesized netlist of run r13 holds 377
+of them (170 AOI211x1 and 207 AOI221x1), as do both of its final
+databases.
+
+We first read the rule as the cells with an input group of three and gave
+two reasons, neither of which holds. The first was that the rule names
+AOI and OAI cells, so it would concern their input groups and not stack
+depth. The rule bans stacks, though, and the three groups of an AOI211
+form a stack of three in series just as the three-input group of an AOI31
+does.
+The second was that the ECO must swap each banned cell for an allowed cell
+of the same function, which was said to exist for every cell of the narrow
+reading and for no AOI211 or AOI221. AOI31xp67 and OAI31xp67, which the
+narrow reading bans, have no allowed cell of the same function either. And
+the requirements ask for no banned instance on the ECO database with the
+outline, pins, macro placement and grid kept, not for swaps in place, so a
+banned cell may give way to several allowed ones.
+
+The rule names AOI and OAI cells only. AO and OA cells, which are an AOI or
+OAI stage behind an output inverter, and NAND3 and NOR3 are not named and
+stay allowed. The ECO database of run r15 (release 1.3), after the remap,
+holds them as follows, as ``make banned-count`` lists them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - LVT
+     - RVT
+     - SLVT
+     - all
+   * - AO21x1
+     - 29
+     - 7,012
+     - 273
+     - 7,314
+   * - AO21x2
+     - 1
+     - 12
+     - 8
+     - 21
+   * - AO211x2
+     - 0
+     - 17
+     - 21
+     - 38
+   * - AO22x1
+     - 3
+     - 337
+     - 104
+     - 444
+   * - AO22x2
+     - 0
+     - 0
+     - 2
+     - 2
+   * - AO221x1
+     - 66
+     - 105
+     - 257
+     - 428
+   * - AO222x2
+     - 0
+     - 109
+     - 72
+     - 181
+   * - AO31x2
+     - 3
+     - 14
+     - 19
+     - 36
+   * - AO32x1
+     - 1
+     - 487
+     - 35
+     - 523
+   * - AO33x2
+     - 0
+     - 13
+     - 0
+     - 13
+   * - NAND3x1
+     - 0
+     - 101
+     - 4
+     - 105
+   * - NAND3x2
+     - 0
+     - 0
+     - 2
+     - 2
+   * - NOR3x1
+     - 0
+     - 154
+     - 24
+     - 178
+   * - OA21x2
+     - 22
+     - 3,423
+     - 208
+     - 3,653
+   * - OA211x2
+     - 16
+     - 3,548
+     - 279
+     - 3,843
+   * - OA22x2
+     - 9
+     - 2,719
+     - 110
+     - 2,838
+   * - OA221x2
+     - 1
+     - 7
+     - 9
+     - 17
+   * - OA222x2
+     - 0
+     - 342
+     - 97
+     - 439
+   * - OA31x2
+     - 7
+     - 56
+     - 53
+     - 116
+   * - OA33x2
+     - 1
+     - 81
+     - 11
+     - 93
+   * - all
+     - 159
+     - 18,537
+     - 1,588
+     - 20,284
+
+The banned classes are therefore the SLVT flops and latches (the SLVT
+clock gates among them), the xp33 cells, and the AOI and OAI cells of the
+stack rule. The kit update lists every banned master and writes copies of
+the kit's Liberty without them, which the ECO flow, the ECO's sign-off
+and the ECO's views read. The ECO flow also takes every banned master as DONT_USE, so its
+repair adds none. The frozen flow runs on the original kit, where
+AOI211x1 and AOI221x1 are allowed, so the frozen database holds them. The
+ECO replaces each banned instance by allowed cells of the same function,
+places them with ECO legalization and routes only the nets it touched.
 
 RTL freeze and size
 -------------------
