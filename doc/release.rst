@@ -33,7 +33,8 @@ AOI211 and AOI221 as well, and the ECO signed off on Liberty copies without
 the banned masters. Run r15 built it (``runs/r15_release.rst``):
 
 - The frozen database, rebuilt from an empty build folder on commit
-  ``35b3310``, equals release 1.2's byte for byte and gave SIGNOFF PASS.
+  ``35b3310``, equals release 1.2's byte for byte and gave SIGNOFF PASS,
+  and ``signoff run --release`` passed on it (29 checks).
 - The ECO (commit ``23cccc7``) replaced the 377 AOI211 and AOI221 cells
   by 754 allowed cells beside them, swapped the 32 SLVT flops in place and
   left 0 banned instances. Timing passes on the update's Liberty at every

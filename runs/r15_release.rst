@@ -291,6 +291,13 @@ Checks made on r15's build
   kit's own Liberty, the latter with the 1,509 register cones and 56
   moved cells of the except list. ``signoff run signoff/kfit_eco.toml
   --only size`` on the kit's Liberty, run after: passes.
+- ``signoff run signoff/kfit.toml --release`` from the project's checkout
+  on r15's build, 7 threads, 15:41 to 16:19 beside the ECO's views:
+  SIGNOFF PASS, 29 checks, with the lock and the recorded figures
+  compared.
+- ``make views-eco`` from the project's checkout on r15's ECO database,
+  reading the Liberty copies: VIEWS PASS (netlist, LEF, GDS, SPEF and
+  Liberty at SS, TT and FF, SDC of both modes), 18 min.
 - ``make signoff`` ended at 15:48 (1 h 28 min 41 s for the start that
   completed) with Error 2, from the clock tree check on both databases and
   the ECO's sign-off.

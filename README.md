@@ -41,7 +41,7 @@ r13's.
 
 | target | limit | frozen database (original kit) | ECO database (updated kit) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks; `--release` from the project's checkout: see the run record | **FAIL**: routing and DRC fail; equivalence, size, gate-level and frozen open as tool items (see below) |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks; `--release` from the project's checkout PASS, 29 checks (lock and record compared) | **FAIL**: routing and DRC fail; equivalence, size, gate-level and frozen open as tool items (see below) |
 | `clk` setup at SS, 0.63 V, 100 C, 5% OCV | 880 MHz (1.1364 ns); 30 ps kept on the frozen design for the update | +48.7 ps (func) | +18.3 ps (func) |
 | setup at TT and FF (func) | met | +326.6 ps, +372.0 ps | +316.2 ps, +370.0 ps |
 | hold (func and shift) | met at every corner; 15 ps at FF kept by the specification | FF +15.0 ps, TT +19.5 ps, SS +20.9 ps | FF +15.04 ps, TT +19.6 ps, SS +20.9 ps |
