@@ -310,3 +310,12 @@ Not done
 - No CI rehearsal was made for the commits of r15. They change no stage
   that CI runs.
 - The repeat of the ECO route at its pinned thread count was not shown.
+
+A trial after the run, outside the flow, ran a plain ``detailed_route``
+(every net plain, 14 threads, jemalloc) on a copy of the ECO's routed
+database, to see whether the router repairs the 197 violations itself.
+Its first pass took 21 min 42 s at a peak of 41.8 GB and ended with 3,579
+violations of its own, so it works over the whole die as run r08's route
+did. It was stopped in its second pass. A repair pass limited to the nets
+that sign-off names in its violations, released from the hold and routed
+again, is the better next step.

@@ -118,8 +118,10 @@ configurations.
   special wiring, and the router does not check corner spacing and
   end-of-line keep-out against special wiring. It finished with 0
   violations of its own, and sign-off found 197 such violations between new
-  and held wires, and 3 DRC markers (run r15). The next step is a repair
-  pass on the routed ECO database with every net plain, as a scripted
+  and held wires, and 3 DRC markers (run r15). A plain route over the
+  routed ECO database works on the whole die (a trial's first pass: 21 min,
+  3,579 violations), so the next step is to release the held nets that
+  sign-off names in those violations and route them again, as a scripted
   stage after `eco-route`.
 - The judgement of the ECO's global route reads the setup estimate before
   and after the remap, but no overflow figure (run r15 record).
