@@ -329,9 +329,9 @@ Known limitations and open items
   database of run r15 fails it on routing and DRC: its route held every
   net it did not touch as special wiring, against which the router does
   not check corner spacing and end-of-line keep-out, and sign-off found 197
-  such violations between new and held wires and 3 DRC markers. A repair
-  pass with every net plain is the next step, so the ECO database of run
-  r15 is not handed over as a release. Equivalence, size, the synthesized
+  such violations between new and held wires and 3 DRC markers. Releasing
+  the held nets that sign-off names and routing them again is the next
+  step, so the ECO database of run r15 is not handed over as a release. Equivalence, size, the synthesized
   netlist's gate-level build and the frozen comparison are open there as
   tool items (they read references that hold banned cells with the
   update's Liberty) and pass on the kit's Liberty.

@@ -810,9 +810,11 @@ The hold has a cost that sign-off showed in run r15: the router does not
 check corner spacing and end-of-line keep-out against special wiring, so
 it finished with 0 violations of its own while sign-off found 197 of
 those rules broken between new and held wires, and 3 DRC markers. The
-ECO database of r15 therefore fails sign-off. The next step is a repair
-pass on the routed ECO database with every net plain again, in which the
-router sees those violations, as a scripted stage after ``eco-route``. A net with a wire or via on M1 or M2 over a new cell
+ECO database of r15 therefore fails sign-off. A plain route over the
+routed ECO database works on the whole die (in a trial after r15 its first
+pass took 21 minutes and left 3,579 violations), so the next step is to
+release the held nets that sign-off names in those violations and route
+them again, as a scripted stage after ``eco-route``. A net with a wire or via on M1 or M2 over a new cell
 loses its wires and is routed again as well, since held it could block the
 cell's pins and leave a short. In a trial on r13's ECO database such nets
 were first left to the router with their wires in place, and the router
