@@ -69,7 +69,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 OWN_CHECKS = four-state scan-shift clock-tree slvt-share final-floorplan
 
 # The two sign-off runs go side by side (25 minutes each in r10).
-signoff: final eco
+signoff: final eco eco-ref
 	$(MAKE) -k -j2 signoff-run signoff-eco-run $(OWN_CHECKS) eco-checks
 
 signoff-run:
@@ -91,16 +91,17 @@ eco-checks:
 	$(MAKE) eco-kit-checks || status=1; \
 	exit $$status
 
-# Sign-off's equivalence, size and frozen checks read their references, the
-# synthesized netlist and the start database, with the corners' Liberty.
-# The ECO's corners read the update's copies, which lack the banned masters
-# that both references hold, so those checks stay open there
-# (signoff/pending). The same checks on the kit's own Liberty, which
-# describes both sides, stand in.
+# Sign-off's frozen check reads its start, the frozen database, with the
+# corners' Liberty. The ECO's corners read the update's copies, which lack
+# the banned masters that the start holds, so its logic and clock tree
+# items stay open there (signoff/pending). The same check on the kit's own
+# Liberty, which describes both databases, stands in. Equivalence and size
+# read the RTL synthesized on the updated kit (make eco-ref) and pass on
+# the copies.
 ECO_KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 eco-kit-checks:
-	signoff run signoff/kfit_eco.toml --only equiv,size,frozen -D libs=$(ECO_KIT_LIBS) \
+	signoff run signoff/kfit_eco.toml --only frozen -D libs=$(ECO_KIT_LIBS) \
 	  --out build/signoff/kfit_eco.kit_libs -j $(SIGNOFF_CORES)
 
 # SCAN SHIFT

@@ -559,8 +559,17 @@ Flow and checks
    * - ``eco-remap``
      - every banned AOI or OAI stack replaced by two allowed cells of the
        same function, placed beside it by legalization with every other
-       cell locked, and only the touched nets routed again
+       cell locked, and the touched nets routed globally
        (``flow/eco_remap.tcl``, see "Kit-update remap")
+     - ``eco/5_1_remap.odb``
+   * - ``eco-route``
+     - detailed route of the touched nets with every other wire held
+       (``flow/eco_route.tcl``, ``flow/eco_hold.tcl``)
+     - ``eco/5_2_eco_route.odb``
+   * - ``eco-route-fix``
+     - rounds of the router's check with every net plain and a route
+       again of the nets that new markers name
+       (``flow/eco_route_fix.sh``, see "Kit-update remap")
      - ``eco/5_route.odb``
    * - ``eco-repair``
      - the ``repair`` stage on the updated kit: its Liberty copies, layer
@@ -571,6 +580,11 @@ Flow and checks
      - final report, extraction and GDS on the updated kit, utilization and
        banned-cell count
      - ``eco/6_final.odb``, ``eco/6_final.gds``
+   * - ``eco-ref``
+     - the RTL synthesized again on the updated kit's Liberty copies, the
+       banned masters DONT_USE: the ECO's reference for sign-off's
+       equivalence, size and gate-level checks
+     - ``eco_ref/1_2_yosys.v``
 
 Every stage runs at 8 threads pinned to CPUs 7 to 14 (``FLOW_CORES``,
 ``FLOW_CPUS``) and keeps the database of each step. Detailed routing and the
@@ -809,12 +823,25 @@ Pins, wires and guides are put back after the route.
 The hold has a cost that sign-off showed in run r15: the router does not
 check corner spacing and end-of-line keep-out against special wiring, so
 it finished with 0 violations of its own while sign-off found 197 of
-those rules broken between new and held wires, and 3 DRC markers. The
-ECO database of r15 therefore fails sign-off. A plain route over the
-routed ECO database works on the whole die (in a trial after r15 its first
-pass took 21 minutes and left 3,579 violations), so the next step is to
-release the held nets that sign-off names in those violations and route
-them again, as a scripted stage after ``eco-route``. A net with a wire or via on M1 or M2 over a new cell
+those rules broken between new and held wires, and 3 DRC markers at the
+same places. A plain route over the routed ECO database works on the whole
+die (in a trial after r15 its first pass took 21 minutes and left 3,579
+violations), so the route is repaired in rounds instead, as a stage of its
+own (``make eco-route-fix``, ``flow/eco_route_fix.sh``). Each round checks
+the last database with the router's own check over the whole die, every
+net plain (``flow/eco_drc.tcl``, in strips of 60 um), and the frozen
+database the same way once. That check also marks shapes of the frozen
+database, which passes sign-off's routing check (287 markers over the
+die), so only a marker that the frozen database lacks, by rule, layer and
+box, counts as new. The nets that the new markers name lose their wires
+and are routed again with every other wire held, as above. A marker that
+the round before found as well comes from a net that the router laid the
+same way again, so the signal nets of every cell within 2 um of it are
+routed again too. The stage writes ``5_route.odb`` once a check finds no
+new marker, and fails after six rounds (``ECO_FIX_ROUNDS``). On r15's ECO
+route, in a trial before run r16, the checks found 212 new markers (sign-off
+had found 197), then 41 and 11, and each round took about 10 minutes, the
+check 2 min 15 s at 14 threads and 15.4 GB. A net with a wire or via on M1 or M2 over a new cell
 loses its wires and is routed again as well, since held it could block the
 cell's pins and leave a short. In a trial on r13's ECO database such nets
 were first left to the router with their wires in place, and the router
@@ -840,12 +867,16 @@ the output cells, and the output cells that legalization moved.
 as the except list, and ``make eco`` fails when the committed file differs
 from the run's list. Outline, ports, pins, pin order, the clock tree, the
 grid's layers above M7, every other register cone and every other cell's
-place are kept. The equivalence, size and frozen checks read their
-references, the synthesized netlist and the start database, with the
-corners' Liberty, and the ECO's corners read the update's copies, which
-lack the banned cells that both references hold. Those items are open as
-tool items in ``signoff/pending``, and ``make eco-kit-checks`` runs the
-same three checks on the kit's own Liberty, which describes both sides.
+place are kept. The equivalence, size and gate-level checks of the
+ECO read the RTL synthesized again on the updated kit, its Liberty copies
+with the banned masters as DONT_USE (``make eco-ref``): the frozen
+synthesized netlist holds the 377 AOI211 and AOI221 cells, which the
+copies lack. The frozen check reads its start, the frozen database, with
+the corners' Liberty as well, and the start holds those cells and 32 SLVT
+flops, so its logic and clock tree items read unknown cells there and stay
+open as tool items in ``signoff/pending``; ``make eco-kit-checks`` runs
+the frozen check on the kit's own Liberty, which describes both
+databases.
 
 Runs
 ----

@@ -80,7 +80,7 @@ FLOW_SCRIPTS_PLACE = $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR
 FLOW_SCRIPTS_CTS = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/kfit_func.sdc $(FLOW_DIR)/set_rc.tcl
 
 # STAGES
-.PHONY: synth floorplan gplace place cts grt route repair final eco-swap eco-remap eco-route eco-repair eco flow-check flow-check-faults route-memory-faults
+.PHONY: synth floorplan gplace place cts grt route repair final eco-swap eco-remap eco-route eco-route-fix eco-repair eco eco-ref flow-check flow-check-faults route-memory-faults
 
 synth:
 	$(FLOW_STAGE) synth $(FLOW_RESULTS) $(FLOW_RESULTS)/1_synth.odb "DESIGN SYNTHESIS" \
@@ -164,6 +164,8 @@ final: $(if $(FLOW_ONLY),,repair)
 # without new wires.
 ECO_VARIANT = eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/kfit/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/kfit/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/kfit/$(ECO_VARIANT)
 ECO_OUT := $(FLOW_WORK)/$(ECO_VARIANT)
 ECO_KIT = $(abspath $(KIT_BUILD))
 ECO_LIB_NAMES = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
@@ -186,6 +188,20 @@ ECO_MAKE_WITH = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
   KFIT_FROZEN_DB=$(FLOW_RESULTS)/6_final.odb KFIT_FROZEN_SDC=$(FLOW_RESULTS)/6_final.sdc \
   KFIT_ECO_SETUP_MARGIN=10 KFIT_ECO_HOLD_MARGIN=15
 ECO_MAKE = $(call ECO_MAKE_WITH,$(FLOW_CPUS),$(FLOW_CORES))
+
+# The ECO's reference netlist for sign-off's equivalence, size and gate
+# simulation ([files] synth in signoff/kfit_eco.toml): the RTL synthesized
+# again as the frozen flow does, on the update's Liberty copies with its
+# banned masters as DONT_USE. The frozen synthesized netlist holds 377
+# AOI211 and AOI221 cells, which the copies do not describe, so sign-off
+# could not read it on the ECO's corners (run r15).
+ECO_REF_VARIANT = eco_ref
+ECO_REF_RESULTS := $(FLOW_WORK)/results/asap7/kfit/$(ECO_REF_VARIANT)
+
+eco-ref: $(if $(FLOW_ONLY),,kit-check)
+	$(FLOW_STAGE) eco-ref $(ECO_REF_RESULTS) $(ECO_REF_RESULTS)/1_2_yosys.v "DESIGN SYNTHESIS" \
+	  "$(FLOW_RTL) $(FLOW_DIR)/kfit_func.sdc $(ECO_INPUTS)" -- \
+	  $(ECO_MAKE) FLOW_VARIANT=$(ECO_REF_VARIANT) do-yosys-canonicalize do-yosys
 
 eco-swap: $(if $(FLOW_ONLY),,final) kit-check
 	$(FLOW_STAGE) eco-swap $(ECO_RESULTS) $(ECO_RESULTS)/5_0_swap.odb "DESIGN" \
@@ -212,13 +228,40 @@ eco-remap: $(if $(FLOW_ONLY),,eco-swap)
 eco-route: $(if $(FLOW_ONLY),,eco-remap)
 	scripts/route_memory.sh $(if $(wildcard $(ECO_RESULTS)/.eco-route.sha256),0,$(ECO_ROUTE_MEMORY_GB)) \
 	  $(FLOW_ROUTE_JEMALLOC) $(FLOW_ROUTE_MALLOC_CONF)
-	$(FLOW_STAGE) eco-route $(ECO_RESULTS) $(ECO_RESULTS)/5_route.odb "DESIGN ROUTING ECO" \
-	  "$(ECO_RESULTS)/5_1_remap.odb $(ECO_RESULTS)/5_1_remap_cells.txt $(ECO_RESULTS)/5_0_swap.sdc $(FLOW_DIR)/eco_route.tcl $(ECO_INPUTS)" -- \
+	$(FLOW_STAGE) eco-route $(ECO_RESULTS) $(ECO_RESULTS)/5_2_eco_route.odb "DESIGN ROUTING ECO" \
+	  "$(ECO_RESULTS)/5_1_remap.odb $(ECO_RESULTS)/5_1_remap_cells.txt $(ECO_RESULTS)/5_0_swap.sdc $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_hold.tcl $(ECO_INPUTS)" -- \
 	  env LD_PRELOAD=$(FLOW_ROUTE_JEMALLOC) MALLOC_CONF=$(FLOW_ROUTE_MALLOC_CONF) \
 	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) \
 	  run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 
-eco-repair: $(if $(FLOW_ONLY),,eco-route)
+# The router checks no corner spacing or end-of-line rule between its wires
+# and the held ones: r15's ECO route, clean by the router's count, left 197
+# such violations for sign-off. So the routed database is checked again
+# with every net plain, by the router's own check over the whole die
+# (flow/eco_drc.tcl), and the frozen database the same way. That check
+# also marks shapes that the signed-off frozen database has (56 in the
+# western 60 um of r15's), so only markers that the frozen database lacks
+# count: in that strip of r15's ECO route they were 59, as many as sign-off
+# found there, and 212 over the die against sign-off's 197. The nets that
+# they name are routed again with every other wire held, and the check
+# repeats, for ECO_FIX_ROUNDS rounds at most (flow/eco_route_fix.sh). In a
+# trial on r15's ECO route the rounds left 212, 41 and 11 new markers, each
+# round about 10 minutes and the check 2 min 15 s at 14 threads and
+# 15.4 GB.
+ECO_FIX_ROUNDS ?= 6
+ECO_DRC_THREADS ?= 14
+
+eco-route-fix: $(if $(FLOW_ONLY),,eco-route)
+	scripts/route_memory.sh $(if $(wildcard $(ECO_RESULTS)/.eco-route-fix.sha256),0,$(ECO_ROUTE_MEMORY_GB)) \
+	  $(FLOW_ROUTE_JEMALLOC) $(FLOW_ROUTE_MALLOC_CONF)
+	$(FLOW_STAGE) eco-route-fix $(ECO_RESULTS) $(ECO_RESULTS)/5_route.odb "DESIGN ROUTING ECO" \
+	  "$(ECO_RESULTS)/5_2_eco_route.odb $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_swap.sdc $(FLOW_DIR)/eco_route_fix.sh $(FLOW_DIR)/eco_route_fix.tcl $(FLOW_DIR)/eco_drc.tcl $(FLOW_DIR)/eco_hold.tcl $(ECO_INPUTS)" -- \
+	  taskset -c $(FLOW_ROUTE_CPUS) $(FLOW_DIR)/eco_route_fix.sh $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) \
+	  $(FLOW_RESULTS)/6_final.odb $(ECO_FIX_ROUNDS) $(ECO_DRC_THREADS) -- \
+	  env LD_PRELOAD=$(FLOW_ROUTE_JEMALLOC) MALLOC_CONF=$(FLOW_ROUTE_MALLOC_CONF) \
+	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) run
+
+eco-repair: $(if $(FLOW_ONLY),,eco-route-fix)
 	$(FLOW_STAGE) eco $(ECO_RESULTS) $(ECO_RESULTS)/6_1_fill.odb "DESIGN TIMING ROUTING ECO" \
 	  "$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_swaps.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc $(ECO_INPUTS)" -- \
 	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) \

@@ -6,15 +6,17 @@ patience = 4
 
 [vars]
 results = "build/flow/results/asap7/kfit/eco"
-frozen = "build/flow/results/asap7/kfit/base"
+reference = "build/flow/results/asap7/kfit/eco_ref"
 stage = "6_final"
 kit = "build/kit"
 libs = "build/kit/lib"
 
 # The ECO replaces cells but keeps the function, so its netlist is compared
-# with the frozen design's synthesized one.
+# with the RTL synthesized again on the updated kit (make eco-ref), which the
+# corners' Liberty copies describe. The frozen synthesized netlist holds
+# AOI211 and AOI221 cells, which the copies lack (run r15).
 [files]
-synth = "$frozen/1_2_yosys.v"
+synth = "$reference/1_2_yosys.v"
 odb = "$results/$stage.odb"
 gds = "$results/$stage.gds"
 

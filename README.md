@@ -181,14 +181,16 @@ make route         # detailed route and fill cells (needs jemalloc and 44 GiB of
 make final         # repair on the routed database (threshold swaps for slew and hold), final report and GDS
                    # (FLOW_ECO=0 skips the repair; KFIT_ECO_REROUTE=1 lets it add buffers and reroute)
 make eco           # kit-update ECO on a copy of the frozen database: flop swaps, AOI/OAI stack remap with
-                   # routing of the touched nets only (44 GiB of memory and swap), repair, final report, GDS
+                   # routing of the touched nets only and rounds of route repair (44 GiB of memory and
+                   # swap), repair, final report, GDS
+make eco-ref       # the RTL synthesized on the updated kit, the ECO's reference for equivalence
 make signoff       # everything from a clean checkout, both signoff runs and our own checks
 make views         # hand-off views of the frozen database in build/views/frozen
 make views-eco     # hand-off views of the ECO database in build/views/eco, on the updated kit
 make kit-check     # the kit update applied into build/kit and checked against the kit
 make banned-count  # banned-cell count of a database by class (BANNED_ODB=...)
 make frozen-check  # macros and supply shapes of the ECO database against its start
-make eco-kit-checks # sign-off's equiv, size and frozen on the ECO database with the kit's own Liberty
+make eco-kit-checks # sign-off's frozen check on the ECO database with the kit's own Liberty
 ```
 
 Each own check has a fault case that it must fail on: `make
