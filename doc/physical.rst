@@ -835,13 +835,18 @@ database, which passes sign-off's routing check (287 markers over the
 die), so only a marker that the frozen database lacks, by rule, layer and
 box, counts as new. The nets that the new markers name lose their wires
 and are routed again with every other wire held, as above. A marker that
-the round before found as well comes from a net that the router laid the
-same way again, so the signal nets of every cell within 2 um of it are
-routed again too. The stage writes ``5_route.odb`` once a check finds no
-new marker, and fails after six rounds (``ECO_FIX_ROUNDS``). On r15's ECO
+an earlier round found as well comes from nets that the router laid the
+same way again in the same surroundings, so the nets with wires or vias
+within 0.3 um of it, on its layer or the next, are routed again too
+(``KFIT_FIX_REACH``). The stage writes ``5_route.odb`` once a check finds
+no new marker, and fails after eight rounds (``ECO_FIX_ROUNDS``; ``make
+eco-route-fix-fault`` shows it failing with none allowed). On r15's ECO
 route, in a trial before run r16, the checks found 212 new markers (sign-off
 had found 197), then 41 and 11, and each round took about 10 minutes, the
-check 2 min 15 s at 14 threads and 15.4 GB. A net with a wire or via on M1 or M2 over a new cell
+check 2 min 15 s at 14 threads and 15.4 GB. In the third round five
+markers, all on one M5 wire of net5382, had come back; taking every net of
+the cells within 2 um of them (147 nets) left 30 new markers, against 10
+with the nets within 0.3 um (9 nets). A net with a wire or via on M1 or M2 over a new cell
 loses its wires and is routed again as well, since held it could block the
 cell's pins and leave a short. In a trial on r13's ECO database such nets
 were first left to the router with their wires in place, and the router

@@ -39,10 +39,9 @@ input=5_2_eco_route.odb
 for round in $(seq 1 $((rounds + 1))); do
   check "$results/$input" "$reports/5_3_drc_$round.rpt" "$logs/5_3_drc_$round.log"
   rm -f "$results/5_3_fix_$round.odb"
-  previous=""
-  [ "$round" -gt 1 ] && previous=$reports/5_3_drc_$((round - 1)).rpt
+  previous=$(for earlier in $(seq 1 $((round - 1))); do echo "$reports/5_3_drc_$earlier.rpt"; done)
   KFIT_FIX_ROUND=$round KFIT_FIX_LAST=$((round > rounds)) KFIT_FIX_IN=$input KFIT_FIX_OUT=5_3_fix_$round.odb \
-    KFIT_FIX_PREV=$previous KFIT_FIX_REACH=${KFIT_FIX_REACH:-2} \
+    KFIT_FIX_PREV="$previous" KFIT_FIX_REACH=${KFIT_FIX_REACH:-0.3} \
     KFIT_FIX_REPORT=$reports/5_3_drc_$round.rpt KFIT_FIX_BASE=$reports/5_3_drc_frozen.rpt \
     "$@" RUN_SCRIPT="$flow/eco_route_fix.tcl" RUN_LOG_NAME_STEM=5_3_fix_$round
   [ -s "$results/5_3_fix_$round.odb" ] || { echo "eco-route-fix: round $round wrote no database" >&2; exit 1; }

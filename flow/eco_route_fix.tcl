@@ -81,17 +81,22 @@ dict for {key srcs} $new {
     utl::error FLW 977 "Marker [join $key] ($srcs) names no signal net to route again."
   }
 }
-# A marker that the last round's check found as well came back from a net
-# routed again in the same surroundings: the router repeats itself there
-# (a trial on run r15's ECO route: a same-net M5 spacing marker of net5382
-# after two
-# rounds). Its surroundings are routed again too: the signal nets on every
-# cell within KFIT_FIX_REACH um of it.
+# A marker that an earlier round's check found as well comes from nets that
+# the router laid the same way again in the same surroundings (a trial on
+# run r15's ECO route: a same-net M5 spacing marker of net5382 after two
+# rounds, and an end-of-line marker between net6489 and net6510 in the
+# second and fourth rounds, net6510 having gone elsewhere in the third). The nets with wires or vias within KFIT_FIX_REACH um of such a
+# marker, on its layer or the next one up or down, are routed again too.
+# They are sought among the nets of the cells within 5 um. Taking every
+# net of the cells within 2 um instead, 147 nets for that one marker, left
+# 30 new markers around it in the trial.
 set repeated {}
-if {$::env(KFIT_FIX_PREV) ne ""} {
+if {[llength $::env(KFIT_FIX_PREV)]} {
   set previous {}
-  foreach marker [kfit_markers $::env(KFIT_FIX_PREV)] {
-    dict set previous [lrange $marker 0 2] 1
+  foreach report $::env(KFIT_FIX_PREV) {
+    foreach marker [kfit_markers $report] {
+      dict set previous [lrange $marker 0 2] 1
+    }
   }
   dict for {key srcs} $new {
     if {[dict exists $previous $key]} {
@@ -100,32 +105,64 @@ if {$::env(KFIT_FIX_PREV) ne ""} {
   }
 }
 if {[llength $repeated]} {
+  set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($::env(KFIT_FIX_REACH) * $dbu)}]
+  set search [expr {5 * $dbu}]
   set zones {}
   foreach key $repeated {
     regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [lindex $key 2] -> x0 y0 x1 y1
+    set level [[$tech findLayer [lindex $key 1]] getRoutingLevel]
     lappend zones [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
-      [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+      [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}] $level]
   }
-  set around 0
+  set candidates {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     foreach zone $zones {
       lassign $zone x0 y0 x1 y1
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      if {[$box xMax] < $x0 - $search || [$box xMin] > $x1 + $search
+          || [$box yMax] < $y0 - $search || [$box yMin] > $y1 + $search} continue
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        if {![dict exists $released [$net getName]]} {
-          dict set released [$net getName] $net
-          incr around
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set candidates [$net getName] $net
         }
       }
       break
     }
   }
-  utl::info FLW 981 "Round $::env(KFIT_FIX_ROUND): [llength $repeated] markers found in the last round too; $around nets on the cells around them lose their wires as well."
+  set around 0
+  dict for {name net} $candidates {
+    if {[dict exists $released $name] || [$net getWire] eq "NULL"} continue
+    set near 0
+    foreach shape [kfit_net_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via sx0 sy0 layer
+        set sx1 $sx0
+        set sy1 $sy0
+        set low [[$tech findLayer $layer] getRoutingLevel]
+        set high [expr {$low + 1}]
+      } else {
+        lassign $shape kind tech_layer sx0 sy0 sx1 sy1 layer
+        set low [$tech_layer getRoutingLevel]
+        set high $low
+      }
+      foreach zone $zones {
+        lassign $zone x0 y0 x1 y1 level
+        if {$high < $level - 1 || $low > $level + 1} continue
+        if {$sx1 < $x0 || $sx0 > $x1 || $sy1 < $y0 || $sy0 > $y1} continue
+        set near 1
+        break
+      }
+      if {$near} break
+    }
+    if {$near} {
+      dict set released $name $net
+      incr around
+    }
+  }
+  utl::info FLW 981 "Round $::env(KFIT_FIX_ROUND): [llength $repeated] markers found in an earlier round too; $around nets near them lose their wires as well."
 }
 
 foreach net [dict values $released] {

@@ -80,7 +80,7 @@ FLOW_SCRIPTS_PLACE = $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR
 FLOW_SCRIPTS_CTS = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/kfit_func.sdc $(FLOW_DIR)/set_rc.tcl
 
 # STAGES
-.PHONY: synth floorplan gplace place cts grt route repair final eco-swap eco-remap eco-route eco-route-fix eco-repair eco eco-ref flow-check flow-check-faults route-memory-faults
+.PHONY: synth floorplan gplace place cts grt route repair final eco-swap eco-remap eco-route eco-route-fix eco-route-fix-fault eco-repair eco eco-ref flow-check flow-check-faults route-memory-faults
 
 synth:
 	$(FLOW_STAGE) synth $(FLOW_RESULTS) $(FLOW_RESULTS)/1_synth.odb "DESIGN SYNTHESIS" \
@@ -245,10 +245,11 @@ eco-route: $(if $(FLOW_ONLY),,eco-remap)
 # found there, and 212 over the die against sign-off's 197. The nets that
 # they name are routed again with every other wire held, and the check
 # repeats, for ECO_FIX_ROUNDS rounds at most (flow/eco_route_fix.sh). In a
-# trial on r15's ECO route the rounds left 212, 41 and 11 new markers, each
-# round about 10 minutes and the check 2 min 15 s at 14 threads and
-# 15.4 GB.
-ECO_FIX_ROUNDS ?= 6
+# trial on r15's ECO route the rounds left 212, 41, 11 and 10 new markers,
+# each round about 10 minutes and the check 2 min 15 s at 14 threads and
+# 15.4 GB. A marker that an earlier round found too brings the nets within
+# KFIT_FIX_REACH (0.3 um) of it into the round (flow/eco_route_fix.tcl).
+ECO_FIX_ROUNDS ?= 8
 ECO_DRC_THREADS ?= 14
 
 eco-route-fix: $(if $(FLOW_ONLY),,eco-route)
@@ -260,6 +261,23 @@ eco-route-fix: $(if $(FLOW_ONLY),,eco-route)
 	  $(FLOW_RESULTS)/6_final.odb $(ECO_FIX_ROUNDS) $(ECO_DRC_THREADS) -- \
 	  env LD_PRELOAD=$(FLOW_ROUTE_JEMALLOC) MALLOC_CONF=$(FLOW_ROUTE_MALLOC_CONF) \
 	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) run
+
+# The repair must fail when its rounds run out with new markers left: here
+# with no round allowed, on the held-wire route as the ECO route left it,
+# in a results folder of its own.
+ECO_FIX_FAULT_VARIANT = eco_fix_fault
+ECO_FIX_FAULT := $(FLOW_WORK)/results/asap7/kfit/$(ECO_FIX_FAULT_VARIANT)
+ECO_FIX_FAULT_LOGS := $(FLOW_WORK)/logs/asap7/kfit/$(ECO_FIX_FAULT_VARIANT)
+
+eco-route-fix-fault:
+	rm -rf $(ECO_FIX_FAULT) $(ECO_FIX_FAULT_LOGS) && mkdir -p $(ECO_FIX_FAULT)
+	cp $(ECO_RESULTS)/5_2_eco_route.odb $(ECO_RESULTS)/5_0_swap.sdc $(ECO_FIX_FAULT)/
+	! taskset -c $(FLOW_ROUTE_CPUS) $(FLOW_DIR)/eco_route_fix.sh $(ECO_FIX_FAULT) \
+	  $(FLOW_WORK)/reports/asap7/kfit/$(ECO_FIX_FAULT_VARIANT) $(ECO_FIX_FAULT_LOGS) \
+	  $(FLOW_RESULTS)/6_final.odb 0 $(ECO_DRC_THREADS) -- \
+	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) FLOW_VARIANT=$(ECO_FIX_FAULT_VARIANT) run
+	grep -q 'FLW-0980' $(ECO_FIX_FAULT_LOGS)/5_3_fix_1.log
+	test ! -e $(ECO_FIX_FAULT)/5_route.odb
 
 eco-repair: $(if $(FLOW_ONLY),,eco-route-fix)
 	$(FLOW_STAGE) eco $(ECO_RESULTS) $(ECO_RESULTS)/6_1_fill.odb "DESIGN TIMING ROUTING ECO" \

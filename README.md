@@ -195,8 +195,9 @@ make eco-kit-checks # sign-off's frozen check on the ECO database with the kit's
 
 Each own check has a fault case that it must fail on: `make
 flow-check-faults`, `scan-shift-fault`, `kit-check-fault`,
-`banned-count-fault`, `frozen-check-fault`, `views-fault` and
-`route-memory-faults`.
+`banned-count-fault`, `frozen-check-fault`, `views-fault`,
+`route-memory-faults` and `eco-route-fix-fault` (the ECO's route repair
+must fail when its rounds run out with new markers left).
 
 `make ci` is what `.ci/run` calls; it runs the bench, coverage, mutants
 and four-state part beside the flow, on CPUs 0 to 6, and once the placed
