@@ -68,9 +68,15 @@ ci: model-test
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 OWN_CHECKS = four-state scan-shift clock-tree slvt-share final-floorplan
 
-# The two sign-off runs go side by side (25 minutes each in r10).
-signoff: final eco eco-ref
-	$(MAKE) -k -j2 signoff-run signoff-eco-run $(OWN_CHECKS) eco-checks
+# The ECO's stages and its reference come first. Whatever they end with,
+# the two sign-off runs then go side by side (25 minutes each in r10) with
+# our own checks, so that a failed ECO stage still leaves the frozen
+# database signed off; make signoff fails if anything failed.
+signoff: final
+	status=0; \
+	$(MAKE) -k eco eco-ref || status=1; \
+	$(MAKE) -k -j2 signoff-run signoff-eco-run $(OWN_CHECKS) eco-checks || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run signoff/kfit.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
