@@ -256,10 +256,11 @@ covers it.
 Review of release 1.2
 ---------------------
 
-The review of release 1.2 (run r13) added R22 to R26. Run r15 was to be
-release 1.3 and is named below as the evidence. Its ECO database fails
-sign-off on routing and DRC, so release 1.3 is not cut and R22 stays open
-for that. R16 and R25 stay open, and the clock tree is unchanged.
+The review of release 1.2 (run r13) added R22 to R26. Runs r15 and r16
+were to be release 1.3 and are named below as the evidence. Their ECO
+databases fail sign-off on routing (and r15's on DRC), so release 1.3 is
+not cut and R22 stays open for that. R16 and R25 stay open, and the clock
+tree is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -288,10 +289,13 @@ for that. R16 and R25 stay open, and the clock tree is unchanged.
      - Partly met. ``make kit-check-fault`` (the kit-update check fails on
        the narrow reading) and ``make banned-count-fault`` (a fault case
        for each class) on r15's build; ``make banned-count`` at 0 on r15's
-       ECO database (409 on the frozen one); ``signoff`` equiv, size and
-       frozen pass on the kit's Liberty (``make eco-kit-checks``) and are
-       open as tool items on the copies. Open: the ECO route leaves 197
-       routing and 3 DRC violations against held wires (run r15 record)
+       ECO database (409 on the frozen one); ``signoff`` equiv and size
+       pass on the copies against the RTL synthesized on the updated kit
+       (run r16), and frozen passes on the kit's Liberty (``make
+       eco-kit-checks``) and is open as a tool item on the copies. Open:
+       the ECO route leaves violations against held wires (197 in r15),
+       and its repair in rounds (``make eco-route-fix``) did not converge
+       in r16 (212, 41, 11, 16, 22 new markers; run r16 record)
    * - R23
      - The ECO's sign-off corners read the kit's stock Liberty, which holds
        every banned master.
@@ -313,11 +317,13 @@ for that. R16 and R25 stay open, and the clock tree is unchanged.
      - Each release is one ``make signoff`` from a clean checkout of the
        release commit with an empty build folder, and its figures are
        compared with the README.
-     - Partly met. Run r15 built the frozen database from an empty build
-       folder on commit ``35b3310``, and every database up to the final
-       one equals r13's byte for byte; its ECO stages ran on later commits
-       in the same build folder, so r15 is not one ``make signoff`` on a
-       single commit (run r15 record)
+     - Partly met. Run r16 built both databases from a clean checkout of
+       commit ``8e44850`` with an empty build folder; the frozen database
+       equals r15's and r13's in content (DEF and netlist line for line)
+       and passes sign-off. Its ``make signoff`` was stopped in the ECO's
+       route repair, which did not converge, and the sign-off runs were
+       started by hand on the same commit, so r16 is not one ``make
+       signoff`` either (run r16 record)
    * - R25
      - R16's row claimed balanced levels and a buffer list taken from the
        tree report, which the flow does not set. The five tree structures

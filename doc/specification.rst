@@ -275,8 +275,9 @@ banned cell may give way to several allowed ones.
 
 The rule names AOI and OAI cells only. AO and OA cells, which are an AOI or
 OAI stage behind an output inverter, and NAND3 and NOR3 are not named and
-stay allowed. The ECO database of run r15 (release 1.3), after the remap,
-holds them as follows, as ``make banned-count`` lists them:
+stay allowed. The ECO databases of runs r15 and r16, after the remap,
+hold them as follows, as ``make banned-count`` lists them (the same
+counts in both):
 
 .. list-table::
    :header-rows: 1

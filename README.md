@@ -104,13 +104,17 @@ configurations.
   replaces each banned instance by two allowed cells of the same function
   beside it and routes only the nets it touched (physical design notes,
   "Kit-update remap").
-- Sign-off's equivalence, size and frozen checks read their references
-  (the synthesized netlist, the start database) with the ECO's corner
-  Liberty, which lacks the banned cells that both references hold. On the
-  ECO configuration they stay open as tool items in `signoff/pending`, so
-  its verdict is SIGNOFF OPEN and `signoff run --release`, which allows
-  nothing open, cannot pass on it. `make eco-kit-checks` runs the same
-  three checks on the kit's own Liberty, which describes both sides.
+- Sign-off's frozen check reads its start, the frozen database, with the
+  ECO's corner Liberty, which lacks the banned cells that the start holds
+  (377 AOI211 and AOI221, 32 SLVT flops). Its logic and clock tree items
+  therefore stay open on the ECO configuration as tool items in
+  `signoff/pending`, so the ECO's verdict can be no better than SIGNOFF
+  OPEN, and `signoff run --release`, which allows nothing open, cannot pass
+  on it. `make eco-kit-checks` runs the same check on the kit's own
+  Liberty, which describes both databases. Equivalence, size and the
+  gate-level runs read the RTL synthesized again on the updated kit (`make
+  eco-ref`) and pass on the copies (a trial on r15's build: equivalence
+  and size pass, the gate-level runs 22 of 22).
 
 ## Open items
 
