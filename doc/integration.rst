@@ -288,22 +288,22 @@ and layer RC.
 Handed-over figures
 -------------------
 
-Both databases come from run r15 (2026-12-26): the frozen one from an empty
-build folder on commit ``35b3310``, byte for byte r13's, and the ECO one on
-commit ``23cccc7``, the kit update under the stack rule. The frozen
-database is on the original kit and gave SIGNOFF PASS. The ECO database is
-on the update's Liberty copies and extraction rules and meets every timing
-target, but its sign-off fails on routing and DRC (197 and 3 violations
-against wires that its route held; see "Known limitations and open
-items"), so it is not a release. Slacks are the worst of ``signoff run`` on
-extracted parasitics with the locked limits, 5% OCV and the stated
-uncertainties, in ps.
+Both databases come from run r16 (2026-12-26), one clean rebuild of
+commit ``8e44850`` from an empty build folder: the frozen one, with the
+same DEF and netlist as r13's and r15's, and the ECO one, the kit update
+under the stack rule. The frozen database is on the original kit and gave
+SIGNOFF PASS. The ECO database is on the update's Liberty copies and
+extraction rules and meets every timing target, but its sign-off fails on
+routing (6 violations against wires that its route held; see "Known
+limitations and open items"), so it is not a release. Slacks are the
+worst of ``signoff run`` on extracted parasitics with the locked limits,
+5% OCV and the stated uncertainties, in ps.
 
 ========================================== ======================== ========================
 figure                                     frozen database          ECO database
 ========================================== ======================== ========================
-setup, func, SS / TT / FF                  +48.7 / +326.6 / +372.0  +18.3 / +316.2 / +370.0
-hold, func and shift, SS / TT / FF         +20.9 / +19.5 / +15.0    +20.9 / +19.6 / +15.0
+setup, func, SS / TT / FF                  +48.7 / +326.6 / +372.0  +21.6 / +317.3 / +370.2
+hold, func and shift, SS / TT / FF         +20.9 / +19.5 / +15.0    +20.9 / +19.6 / +15.07
 setup, shift, SS                           +3,268                   +3,250
 static IR drop, VDD / VSS (workload)       1.57% / 1.59%            1.57% / 1.59%
 banned cells under the stack rule          409 (32 SLVT scan flops, 0
@@ -313,7 +313,7 @@ cells in the final netlist                 152,958                  153,335
 utilization, routed / after placement      64.10% / 55.93%          64.13%
 SLVT share                                 4.0%                     4.2%
 ``clk`` insertion, SS                      301.2 to 405.1           308.6 to 414.2
-``clk`` skew, SS                           153.0                    155.2
+``clk`` skew, SS                           153.0                    155.3
 ``pclk`` insertion and skew, SS            67.2 to 83.5, 9.2        67.9 to 84.4, 9.4
 ========================================== ======================== ========================
 
@@ -325,25 +325,27 @@ and the banned-cell counts from ``make banned-count``.
 Known limitations and open items
 --------------------------------
 
-- The frozen database passes ``signoff run`` (run r15, as r13). The ECO
-  database of run r15 fails it on routing and DRC: its route held every
-  net it did not touch as special wiring, against which the router does
-  not check corner spacing and end-of-line keep-out, and sign-off found 197
-  such violations between new and held wires and 3 DRC markers. Releasing
-  the held nets that sign-off names and routing them again is the next
-  step, so the ECO database of run r15 is not handed over as a release. Equivalence, size, the synthesized
-  netlist's gate-level build and the frozen comparison are open there as
-  tool items (they read references that hold banned cells with the
-  update's Liberty) and pass on the kit's Liberty.
+- The frozen database passes ``signoff run`` (run r16, as r13 and r15).
+  The ECO database of run r16 fails it on routing: its route holds every
+  net it does not touch as special wiring, against which the router does
+  not check corner spacing and end-of-line rules, and the repair of that
+  route in rounds did not converge, so sign-off finds 6 corner-spacing
+  violations between new and held wires (197 in r15). The ECO database of
+  run r16 is therefore not handed over as a release. Its frozen comparison
+  is open there as a tool item (it reads a start that holds banned cells
+  with the update's Liberty) and passes on the kit's Liberty; equivalence
+  and the gate-level runs pass against the RTL synthesized on the updated
+  kit.
 - The clock trees miss our own limits: insertion up to 405 ps against
   400 ps and skew 153.0 ps against 114 ps on the frozen database of run
-  r15 (as r13), the worst pair a flop launching into a clock gate's enable.
+  r16 (as r13 and r15), the worst pair a flop launching into a clock
+  gate's enable.
   Sign-off timing passes with them.
 - Hold at FF closes at the 15 ps margin of the specification and no more
   (+15.0 ps on both databases), so the top should not rely on more hold
   margin inside the block. 790 of the frozen database's flops are RVT, 559
-  of them swapped for hold on the routed database; run r15's ECO swapped
-  four more. One leaf clock buffer of the event store's gated branch is
+  of them swapped for hold on the routed database; run r16's ECO swapped
+  fourteen more (run r15's four). One leaf clock buffer of the event store's gated branch is
   SLVT, so that its eight flops are clocked a little earlier.
 - The block holds about 138,000 synthesized cells against the 50,000 of
   the plan. The area recovery in the specification (about 17% of the cell
@@ -358,10 +360,10 @@ Known limitations and open items
   Release 1.2's ECO was made under a narrower reading, the cells with an
   input group of three. It swapped the frozen database's 32 SLVT scan flops
   to LVT, but both databases of run r13 still hold 377 AOI211 and AOI221
-  cells (170 AOI211x1, 207 AOI221x1). The ECO of run r15 replaces each by
-  two allowed cells of the same function, with ECO legalization and
-  routing of the touched nets only, and leaves 0 banned instances, with
-  the routing misses above.
+  cells (170 AOI211x1, 207 AOI221x1). The ECO of runs r15 and r16
+  replaces each by two allowed cells of the same function, with ECO
+  legalization and routing of the touched nets only, and leaves 0 banned
+  instances, with the routing misses above.
 - Release 1.2 is cut from run r13 with these items open (release note).
   Releases 1.0 and 1.1 were cut from runs r11 and r12, with the same wires
   and placement.

@@ -846,7 +846,11 @@ had found 197), then 41 and 11, and each round took about 10 minutes, the
 check 2 min 15 s at 14 threads and 15.4 GB. In the third round five
 markers, all on one M5 wire of net5382, had come back; taking every net of
 the cells within 2 um of them (147 nets) left 30 new markers, against 10
-with the nets within 0.3 um (9 nets). A net with a wire or via on M1 or M2 over a new cell
+with the nets within 0.3 um (9 nets). In run r16, which took the nets
+near markers found in any earlier round, the checks found 212, 41, 11, 16
+and 22 new markers, so the repair does not converge; the run was stopped
+in its fifth round and the ECO went on from the second round's database,
+on which sign-off finds 6 corner-spacing violations (run r16 record). A net with a wire or via on M1 or M2 over a new cell
 loses its wires and is routed again as well, since held it could block the
 cell's pins and leave a short. In a trial on r13's ECO database such nets
 were first left to the router with their wires in place, and the router

@@ -30,19 +30,26 @@ Release 1.3, not cut
 
 Release 1.3 was to carry the kit update under the stack rule, which bans
 AOI211 and AOI221 as well, and the ECO signed off on Liberty copies without
-the banned masters. Run r15 built it (``runs/r15_release.rst``):
+the banned masters. Runs r15 and r16 built it (``runs/r15_release.rst``,
+``runs/r16_release.rst``):
 
-- The frozen database, rebuilt from an empty build folder on commit
-  ``35b3310``, equals release 1.2's byte for byte and gave SIGNOFF PASS,
-  and ``signoff run --release`` passed on it (29 checks).
-- The ECO (commit ``23cccc7``) replaced the 377 AOI211 and AOI221 cells
-  by 754 allowed cells beside them, swapped the 32 SLVT flops in place and
-  left 0 banned instances. Timing passes on the update's Liberty at every
-  corner (setup at SS +18.3 ps, hold at FF +15.04 ps).
-- Its sign-off fails on routing (197 violations) and DRC (3 markers)
-  between wires of the ECO route and the wires it held, so release 1.3 is
-  not cut. Release 1.2 below stays the last release, and its ECO database
-  holds the 377 cells that the stack rule bans.
+- Run r16 rebuilt both databases from a clean checkout of commit
+  ``8e44850`` with an empty build folder. The frozen database has the same
+  DEF and netlist as release 1.2's and gave SIGNOFF PASS, and ``signoff run
+  --release`` passed on it (29 checks).
+- The ECO replaced the 377 AOI211 and AOI221 cells by 754 allowed cells
+  beside them, swapped the 32 SLVT flops in place and left 0 banned
+  instances. Timing passes on the update's Liberty at every corner (setup
+  at SS +21.6 ps, hold at FF +15.07 ps), and equivalence passes against the
+  RTL synthesized on the updated kit.
+- Its route holds the untouched nets, and the repair of that route in
+  rounds did not converge; the ECO database, continued from the round with
+  the fewest new markers, fails sign-off on 6 corner-spacing violations
+  (r15: 197 violations and 3 DRC markers). The frozen comparison is open
+  there as a tool item. So release 1.3 is not cut, and r16's ``make
+  signoff`` was not one run from end to end (the sign-off runs were started
+  by hand after the ECO stages). Release 1.2 below stays the last release,
+  and its ECO database holds the 377 cells that the stack rule bans.
 
 Contents
 --------

@@ -133,5 +133,101 @@ eight rounds and then failed.
 ECO database
 ------------
 
-(The ECO database's sign-off of r16 had not ended when this part of the
-record was first committed; the next commit adds its result.)
+The database after the second round, on which the check had found 11 new
+markers (5 of them on one M5 wire of net5382, the same net alone), was
+copied to ``5_route.odb`` and the ECO went on by hand on the same commit:
+
+- ``eco-repair``: setup at SS +21.56 ps and hold at FF +10.83 ps on the
+  flow's extraction with the update's rules, no slew or capacitance miss;
+  14 launching flops took a slower threshold, hold +15.07 ps, setup
+  unchanged (r15: 4 flops, from +13.93 ps). The ECO route differs from
+  r15's after the repair rounds, and so do these figures.
+- ``eco``: 153,335 cells, 64.13% utilization, ``make banned-count`` 0,
+  and the AO, OA, NAND3 and NOR3 counts by master equal r15's.
+- ``eco-ref``: the RTL synthesized on the update's Liberty copies with the
+  banned masters as DONT_USE, 138,333 cells, none of them banned.
+
+``make -k -j2 signoff-eco-run eco-checks SIGNOFF_ARGS=--record
+SIGNOFF_CORES=7``, 22:31 to 23:14::
+
+    SIGNOFF FAIL kfit_eco (not signed off): 26 passed; failed: routing; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+- ``routing`` fails on 6 corner-spacing violations between a net of the
+  ECO's route and a held one (5 on M2, 1 on M4), the 6 of the check's 11
+  markers that are not on net5382; r15 had 197. ``drc`` passes on its
+  sampled windows (75,189 markers in 17 rules that stock blocks break too).
+- ``equiv`` (6 of 6), ``size`` and ``gatesim`` (22 of 22) pass against the
+  RTL synthesized on the updated kit, where r15 had them open.
+- ``frozen``: outline, ports, pins, pin order, placement and the grid's
+  layers pass; logic and clock tree read unknown cells in the start and
+  are open as tool items (``signoff/pending``). ``make eco-kit-checks``:
+  ``frozen`` 12 of 12 on the kit's own Liberty.
+- Timing passes at every corner in both modes on the copies: setup at SS
+  +21.56 ps, hold at FF +15.074 ps, worst slew 0.269 ns at FF, IR drop
+  1.57% and 1.59%, power 60.83 mW.
+
+Own checks on the ECO database (``make eco-checks``): scan shift 8 chains,
+SLVT share 4.2% (6,396 of 153,335), final floorplan and banned cells (0)
+pass; ``make frozen-check`` finds 7 macros and 119,045 supply shapes equal
+to the start; the clock tree fails as before (insertion 308.6 to
+414.2 ps, skew 155.3 ps).
+
+``signoff run signoff/kfit.toml --release -j 7`` from the project's
+checkout on r16's build, 22:31 to 23:11: SIGNOFF PASS, 29 checks, the
+lock and the recorded figures compared. ``--release`` was not run on the
+ECO configuration, which fails and has open items.
+
+ECO before and after
+--------------------
+
+"Before" is the frozen database on the updated kit after the in-place flop
+swaps (``5_0_swap.odb``, the flow's extraction with the update's rules),
+"after" the ECO's final database (sign-off's figures, except the first
+two rows').
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - setup at SS, func (flow extraction)
+     - +20.13 ps
+     - +21.56 ps
+   * - hold at FF (flow extraction)
+     - +14.05 ps
+     - +15.07 ps
+   * - banned instances, stack rule
+     - 409 (32 SLVT flops, 170 AOI211x1, 207 AOI221x1) before the swaps; 377 after
+     - 0
+   * - placed cells
+     - 152,958
+     - 153,335
+   * - utilization, routed
+     - 64.10%
+     - 64.13%
+   * - SLVT share
+     - 4.0%
+     - 4.2%
+   * - wire
+     - 604,596 um
+     - 605,269 um
+   * - power, workload
+     - 60.66 mW (frozen, original kit)
+     - 60.83 mW
+   * - sign-off routing violations
+     - 0
+     - 6
+
+Not done
+--------
+
+- One ``make signoff`` from start to end: the ECO's route repair did not
+  converge and was stopped, and the sign-off runs were started by hand.
+- Release 1.3: not cut. The ECO database fails sign-off on routing.
+- No CI rehearsal was made for this session's commits. They change no
+  stage that CI runs.
+- ``make views-eco`` was not run on r16's ECO database.
+- Another way of routing the ECO was not tried: a route with every net
+  plain from the remap's database, in which the router routes only the
+  nets without wires first.

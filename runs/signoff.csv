@@ -24,12 +24,12 @@ kfit_eco,core_area_um2,39612.4
 kfit_eco,die_area_um2,41673.2
 kfit_eco,excepted_endpoints,1136
 kfit_eco,exceptions,20
-kfit_eco,hold_slack_ns,0.015037
+kfit_eco,hold_slack_ns,0.015074
 kfit_eco,max_delays_ns,11.1364
 kfit_eco,period_ns,1.1364
-kfit_eco,power_mw,60.8321
-kfit_eco,setup_slack_ns,0.018325
-kfit_eco,synth_cells,137999
+kfit_eco,power_mw,60.8347
+kfit_eco,setup_slack_ns,0.021559
+kfit_eco,synth_cells,138333
 kfit_eco,timed_endpoints,86705
 kfit_eco,triplets_short_of_cap,0
-kfit_eco,wire_length_um,605162
+kfit_eco,wire_length_um,605269

@@ -11,20 +11,23 @@ on ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, with seven SRAMs.
 
 ![routed layout, signal metal M2 to M7](runs/routed.png)
 
-Run r15 (2026-12-26) rebuilt the frozen database from an empty build
-folder and applied the kit update under the stack rule, which bans AOI211
-and AOI221 as well (`runs/r15_release.rst`). The frozen database came out
-byte for byte r13's and gave **SIGNOFF PASS** for `signoff/kfit.toml`
-(original kit), in both modes at every corner. The ECO replaced its 377
-AOI211 and AOI221 cells by allowed cells of the same function and routed
-only the nets it touched, with 0 banned instances left and timing met on
-the update's Liberty copies (setup at SS +18.3 ps, hold at FF +15.04 ps).
-Its sign-off (`signoff/kfit_eco.toml`) **fails** on routing and DRC: the
-ECO route left 197 rule violations against the wires it held, and 3 DRC
-markers. Release 1.3 is therefore not cut, and release 1.2 (run r13,
-commit `e5739cf`, release note in `doc/release.rst`) stays the last
-release; its ECO database was made under the earlier, narrower reading of
-the ban and holds the 377 cells.
+Run r16 (2026-12-26) rebuilt both databases from a clean checkout of
+commit `8e44850` with an empty build folder (`runs/r16_release.rst`). The
+frozen database came out as r15's and r13's (the same DEF and netlist) and
+gave **SIGNOFF PASS** for `signoff/kfit.toml` (original kit) in both modes
+at every corner, and `signoff run --release` passed on it. The kit-update
+ECO replaced the 377 AOI211 and AOI221 cells that the stack rule bans, left
+0 banned instances and meets every timing target on the update's Liberty
+copies (setup at SS +21.6 ps, hold at FF +15.07 ps). Its route held every
+untouched net, and the new repair of that route in rounds did not
+converge, so the run stopped it after the second round's database, which
+the rest of the ECO used. Its sign-off (`signoff/kfit_eco.toml`)
+**fails** on 6 corner-spacing violations between new and held wires
+(against 197 in r15), and its frozen check's logic and clock tree items
+are open as tool items. Release 1.3 is therefore not cut, and release 1.2
+(run r13, commit `e5739cf`, release note in `doc/release.rst`) stays the
+last release; its ECO database was made under the earlier, narrower
+reading of the ban and holds the 377 cells.
 
 The design is **not signed off** in the full sense of the requirements:
 besides the ECO's routing, one of our own scripts fails, the clock tree
@@ -32,38 +35,37 @@ misses its insertion and skew limits. Both stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures are of run r15 (2026-12-26; frozen stages on commit `35b3310` from
-an empty build folder, ECO stages on commit `23cccc7`), from `signoff run
-signoff/kfit.toml --record` on the frozen database and `signoff run
-signoff/kfit_eco.toml --record` on the ECO database, both on extracted
-parasitics, unless the row names our own script. The frozen figures equal
-r13's.
+Figures are of run r16 (2026-12-26, commit `8e44850`, from an empty
+build folder), from `signoff run signoff/kfit.toml --record` on the frozen
+database and `signoff run signoff/kfit_eco.toml --record` on the ECO
+database, both on extracted parasitics, unless the row names our own
+script. The frozen figures equal r13's and r15's.
 
 | target | limit | frozen database (original kit) | ECO database (updated kit) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks; `--release` from the project's checkout PASS, 29 checks (lock and record compared) | **FAIL**: routing and DRC fail; equivalence, size, gate-level and frozen open as tool items (see below) |
-| `clk` setup at SS, 0.63 V, 100 C, 5% OCV | 880 MHz (1.1364 ns); 30 ps kept on the frozen design for the update | +48.7 ps (func) | +18.3 ps (func) |
-| setup at TT and FF (func) | met | +326.6 ps, +372.0 ps | +316.2 ps, +370.0 ps |
-| hold (func and shift) | met at every corner; 15 ps at FF kept by the specification | FF +15.0 ps, TT +19.5 ps, SS +20.9 ps | FF +15.04 ps, TT +19.6 ps, SS +20.9 ps |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks; `--release` from the project's checkout PASS, 29 checks (lock and record compared) | **FAIL**: routing fails (6 violations); frozen open (tool items, see below); 26 checks pass |
+| `clk` setup at SS, 0.63 V, 100 C, 5% OCV | 880 MHz (1.1364 ns); 30 ps kept on the frozen design for the update | +48.7 ps (func) | +21.6 ps (func) |
+| setup at TT and FF (func) | met | +326.6 ps, +372.0 ps | +317.3 ps, +370.2 ps |
+| hold (func and shift) | met at every corner; 15 ps at FF kept by the specification | FF +15.0 ps, TT +19.5 ps, SS +20.9 ps | FF +15.07 ps, TT +19.6 ps, SS +20.9 ps |
 | scan shift mode, both clocks 10 ns | met | setup +3.27 ns at SS, hold as func | setup +3.25 ns at SS, hold as func |
 | timing checks (slack, clocks, corners, parasitics, sdc, constrained, exceptions) | pass | all pass; paths through the tables are estimates, since their timing views are typical only | all pass; same note |
-| electrical | pass | pass; worst slew 0.259 ns at FF (limit 0.32 ns) | pass; worst slew 0.274 ns at FF |
+| electrical | pass | pass; worst slew 0.259 ns at FF (limit 0.32 ns) | pass; worst slew 0.269 ns at FF |
 | static IR drop, workload activity | at most 2% per rail | VDD 1.57%, VSS 1.59% (11.1 mV); an estimate, since the tables count only the power that their Liberty and the limits file state | VDD 1.57%, VSS 1.59% (11.1 mV); same note |
 | banned cells of the kit update under the stack rule (`make banned-count`) | 0 on the ECO database | 409: 32 SLVT scan flops, 170 AOI211x1, 207 AOI221x1 | 0 |
-| outline, pins, tables, grid kept by the ECO | unchanged | - | `[frozen]` outline, ports, pins, pin order and grid layers pass; logic and clock tree open (tool items); all of `[frozen]` passes on the kit's Liberty (`make eco-kit-checks`); `make frozen-check`: macros and supply shapes equal the start |
+| outline, pins, tables, grid kept by the ECO | unchanged | - | `[frozen]` outline, ports, pins, pin order, placement and grid layers pass; logic and clock tree open (tool items); all of `[frozen]` passes on the kit's Liberty (`make eco-kit-checks`); `make frozen-check`: 7 macros and 119,045 supply shapes equal the start |
 | triplets per 88-cycle window (`LANES` = 2) | 56 | 56 (bench `test=workload`) | same RTL |
 | fixed latency | at most 264 cycles | 252 cycles (bench) | same RTL |
 | bench, coverage, mutants | every run passes; 90% lines and branches | 15 of 15; 100% lines, 99.0% branches; mutants 93.3% (28 of 30), control 85% (17 of 20) | same |
-| gate-level bench, equivalence, RTL comparison | pass | pass; equivalence and RTL comparison with `scan_en` and `scan_mode` at 0 only, `scan_out` not compared | RTL comparison and the ECO netlist's gate-level runs pass; equivalence and the synthesized netlist's gate-level build open (tool items), both pass on the kit's Liberty |
+| gate-level bench, equivalence, RTL comparison | pass | pass; equivalence and RTL comparison with `scan_en` and `scan_mode` at 0 only, `scan_out` not compared | pass, against the RTL synthesized on the updated kit (`make eco-ref`, 138,333 cells); same note |
 | utilization after scan and global placement | 56% | 55.93% (`scripts/utilization.tcl`); 64.10% routed | 64.13% routed |
 | outline | 1.4:1, fixed at RTL freeze | die 241.542 x 172.53 um (41,673 um2), core 235.494 x 168.21 um | same |
-| cells | limits file (100,000); 50,000 planned | 137,999 synthesized and 152,958 placed, against the 50,000 planned | 153,335 placed (377 more), against the 50,000 planned |
+| cells | limits file (100,000); 50,000 planned | 137,999 synthesized and 152,958 placed, against the 50,000 planned | 153,335 placed (377 more), against the 50,000 planned; 138,333 synthesized on the updated kit |
 | SLVT share | at most 35% of cells | 4.0% (6,122 cells) | 4.2% (6,396 cells) |
-| routing | signals on M1 to M7, no router violation | M2 to M7, 605 mm; 0 violations; routing rules pass | **fail**: 605 mm, 3,023 nets routed again; 197 rule violations (corner spacing, end-of-line keep-out) between new wires and held ones |
-| DRC | no class of error beyond a stock block's | pass on 90 of the die's 450 windows (sampled); 74,922 markers in 16 rules that stock blocks break too, not judged; tables as black boxes | **fail**: 3 markers (M2.S.6, M4.S.2) on the same sampled windows; 75,181 stock-rule markers |
+| routing | signals on M1 to M7, no router violation | M2 to M7, 605 mm; 0 violations; routing rules pass | **fail**: 605 mm; 6 corner-spacing violations (M2 5, M4 1) between new and held wires |
+| DRC | no class of error beyond a stock block's | pass on 90 of the die's 450 windows (sampled); 74,922 markers in 16 rules that stock blocks break too, not judged; tables as black boxes | pass on the same sampled windows; 75,189 markers in 17 stock rules, not judged; same note |
 | LVS | no class of error beyond a stock block's | pass; asap7 has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted; tables as black boxes | pass; same note |
 | power (workload) | reported | 60.7 mW; an estimate, as the tables' power is only what their Liberty and the limits file state | 60.8 mW; same note |
-| clock tree (`scripts/clock_tree.tcl`) | insertion under 400 ps, skew under 114 ps | **fail**: insertion 301.2 to 405.1 ps, skew 153.0 ps | **fail**: insertion 308.6 to 414.2 ps, skew 155.2 ps |
+| clock tree (`scripts/clock_tree.tcl`) | insertion under 400 ps, skew under 114 ps | **fail**: insertion 301.2 to 405.1 ps, skew 153.0 ps | **fail**: insertion 308.6 to 414.2 ps, skew 155.3 ps |
 | scan shift simulation (`scripts/scan_shift.sh`) | every chain shifts | 8 of 8 chains | 8 of 8 chains |
 | pins, chains, wire layers (`scripts/check_floorplan.py --final`) | plan | pass | pass |
 | four-state run (`scripts/four_state.sh`) | no unknown control output | pass | same RTL |
@@ -71,9 +73,10 @@ r13's.
 The frozen database's flops are 20,348 LVT, 790 RVT (559 of them swapped
 for hold on the routed database) and 32 SLVT, and one leaf clock buffer
 went from LVT to SLVT for hold. The ECO database has no SLVT flop: its 32
-SLVT flops went to LVT in place, and in r15 four launching flops went to
-RVT for hold. The run records are in `runs/` (`runs/r15_release.rst` for
-r15), and `runs/signoff.csv` holds the recorded figures of r15 for both
+SLVT flops went to LVT in place, and in r16 fourteen launching flops went
+to RVT for hold (four in r15, whose ECO route differed after the repair
+rounds). The run records are in `runs/` (`runs/r16_release.rst` for r16),
+and `runs/signoff.csv` holds the recorded figures of r16 for both
 configurations.
 
 ## Known items
@@ -113,33 +116,41 @@ configurations.
   on it. `make eco-kit-checks` runs the same check on the kit's own
   Liberty, which describes both databases. Equivalence, size and the
   gate-level runs read the RTL synthesized again on the updated kit (`make
-  eco-ref`) and pass on the copies (a trial on r15's build: equivalence
-  and size pass, the gate-level runs 22 of 22).
+  eco-ref`) and pass on the copies (run r16: equivalence 6 of 6 items,
+  the gate-level runs 22 of 22).
 
 ## Open items
 
-- ECO routing: the route of the touched nets held every other net as
+- ECO routing: the route of the touched nets holds every other net as
   special wiring, and the router does not check corner spacing and
-  end-of-line keep-out against special wiring. It finished with 0
-  violations of its own, and sign-off found 197 such violations between new
-  and held wires, and 3 DRC markers (run r15). A plain route over the
-  routed ECO database works on the whole die (a trial's first pass: 21 min,
-  3,579 violations), so the next step is to release the held nets that
-  sign-off names in those violations and route them again, as a scripted
-  stage after `eco-route`.
+  end-of-line rules against special wiring, so it ends clean by its own
+  count while the router's check with every net plain, like sign-off,
+  finds such violations between new and held wires (212 in runs r15 and
+  r16). `make eco-route-fix` repairs them in rounds: it routes again the
+  nets that the new markers name, and those near markers that come back,
+  with every other net held. In run r16 the rounds left 212, 41, 11, 16 and
+  22 new markers, so the repair does not converge and the run stopped it;
+  the rest of the ECO went on from the second round's database, on which
+  sign-off finds 6 corner-spacing violations. That database is not a
+  release.
+  The next thing to try is a route with every net plain, started from the
+  remap's database, in which the router first routes only the nets without
+  wires (its incremental start). It was not tried; in a trial after r15 a
+  plain route over the already routed ECO database worked over the whole
+  die (first pass 21 min, 3,579 violations).
 - The judgement of the ECO's global route reads the setup estimate before
   and after the remap, but no overflow figure (run r15 record).
 - Clock tree limits: insertion 405 ps against 400, skew 153 ps against 114
-  (r15, frozen database, as in r11 to r14). Five structures were tried
+  (r16, frozen database, as in r11 to r15). Five structures were tried
   (run r07 record); the worst pair is a flop launching into a clock
   gate's enable, since the gate's pin is clocked ahead of its flops.
 - The slew miss of r10 (`net6871`) is gone in r11, but the net kept its 89
   loads: its new global route, not the larger margin, took it down (run
   r11 record). Sign-off's worst slew is 46 ps inside the limit.
-- CI aims at 20 minutes. The last landing (commit `35b3310`) passed in
-  19 min 31 s, the one before it (commit `02797c6`) in 19 min 43 s. The
-  commits of r15 change no stage that CI runs, and no CI rehearsal was
-  made for them. Floorplan and global
+- CI aims at 20 minutes. The last landing (commit `4b1e856`) passed in
+  21 min 36 s (1,296 s), over the aim; the one before it (commit
+  `35b3310`) in 19 min 31 s. The commits of r15 and r16 change no stage
+  that CI runs, and no CI rehearsal was made for them. Floorplan and global
   placement now leave out the flow's metrics report, which writes no
   database: a rehearsal of `.ci/run` from a clean clone of commit
   `d9e6698` with an empty environment, on the idle build machine, passed in

@@ -40,8 +40,10 @@ figure that the run did not reach.
 | r14 | detailed route of r13's global-route database on jemalloc, swap off: 0 violations (1 h 39 min at 14 threads, 42.4 GB against r13's 49.0 GB), routed database byte for byte r13's, later stages kept; sign-off of both databases (extracted, SIGNOFF PASS, figures equal to r13's) | +0.049 | 0 | +0.0150 (none under 15 ps) | 0 | 0 router; drc passes (74,922 markers of stock rules) | 23,300 cells, 1,931 tables | [r14](r14_route_memory.rst) |
 | r15 | frozen stages from an empty build folder (commit `35b3310`): every database up to the final one equal to r13's byte for byte (detailed route 0 violations, 2 h 2 min at 14 threads, 40.2 GB); sign-off of the frozen database (extracted, SIGNOFF PASS) | +0.049 | 0 | +0.0150 | 0 | 0 router; drc passes (74,922 markers of stock rules) | 23,300 cells, 1,931 tables | [r15](r15_release.rst) |
 | r15 | kit-update ECO under the stack rule (commit `23cccc7`): 32 SLVT flops swapped in place, 377 AOI211 and AOI221 replaced by 754 allowed cells, 3,092 nets routed with every other net held (0 router violations, 11 min 26 s, 43.1 GB), 4 flops to RVT for hold; sign-off on the update's Liberty copies (extracted, SIGNOFF FAIL: routing and DRC) | +0.018 | 0 | +0.0150 | - | 197 sign-off routing violations against held wires; drc 3 markers beyond stock rules | 23,311 cells, 1,931 tables | [r15](r15_release.rst) |
+| r16 | one clean rebuild of commit `8e44850` from an empty build folder: frozen stages with the same DEF and netlist as r15's (detailed route 0 violations, 1 h 37 min at 14 threads, 42.3 GB); sign-off of the frozen database (extracted, SIGNOFF PASS; `--release` PASS) | +0.049 | 0 | +0.0150 | 0 | 0 router; drc passes (74,922 markers of stock rules) | 23,300 cells, 1,931 tables | [r16](r16_release.rst) |
+| r16 | kit-update ECO: remap and held-wire route as r15's in content; route repair in rounds (212, 41, 11, 16, 22 new markers) stopped as not converging, ECO continued from the second round's database, 14 flops to RVT for hold; sign-off on the update's Liberty copies (extracted, SIGNOFF FAIL: routing) | +0.022 | 0 | +0.0151 | - | 6 sign-off routing violations against held wires; drc passes (75,189 markers of stock rules) | 23,311 cells, 1,931 tables | [r16](r16_release.rst) |
 
-Runs r01 to r05 are of 2026-12-23, r06 to r09 of 2026-12-24 and r10 to r13 of 2026-12-25 and r14 and r15 of 2026-12-26, all on the RTL
+Runs r01 to r05 are of 2026-12-23, r06 to r09 of 2026-12-24 and r10 to r13 of 2026-12-25 and r14 to r16 of 2026-12-26, all on the RTL
 at two lanes; r06 and later have the carry-save multiplier. The bench figures of
 the same RTL (`signoff run --only bench`, every run passing) are 56 triplets
 a window, a latency of 252 cycles and 2 lanes.
