@@ -172,6 +172,12 @@ pass; ``make frozen-check`` finds 7 macros and 119,045 supply shapes equal
 to the start; the clock tree fails as before (insertion 308.6 to
 414.2 ps, skew 155.3 ps).
 
+``make views-eco VIEWS_ECO_ODB=build/flow/results/asap7/kfit/eco/6_final.odb``
+from the project's checkout on r16's ECO database, reading the Liberty
+copies, ended at 23:40: VIEWS PASS (netlist, LEF, GDS, SPEF and
+Liberty at SS, TT and FF, SDC of both modes). The views are of a database
+that fails sign-off on routing.
+
 ``signoff run signoff/kfit.toml --release -j 7`` from the project's
 checkout on r16's build, 22:31 to 23:11: SIGNOFF PASS, 29 checks, the
 lock and the recorded figures compared. ``--release`` was not run on the
@@ -225,9 +231,11 @@ Not done
 - One ``make signoff`` from start to end: the ECO's route repair did not
   converge and was stopped, and the sign-off runs were started by hand.
 - Release 1.3: not cut. The ECO database fails sign-off on routing.
-- No CI rehearsal was made for this session's commits. They change no
-  stage that CI runs.
-- ``make views-eco`` was not run on r16's ECO database.
+- The CI rehearsal of commit ``71f63af`` (``.ci/run`` from a clean clone
+  with an empty environment) ended with every part passing and no make
+  error in its log, in 26 min 10 s, on a machine shared with ``make
+  views-eco`` and a routing trial; its exit status was not captured, and
+  its time says nothing of CI's on an idle machine.
 - Another way of routing the ECO was not tried: a route with every net
   plain from the remap's database, in which the router routes only the
   nets without wires first.

@@ -150,7 +150,9 @@ configurations.
 - CI aims at 20 minutes. The last landing (commit `4b1e856`) passed in
   21 min 36 s (1,296 s), over the aim; the one before it (commit
   `35b3310`) in 19 min 31 s. The commits of r15 and r16 change no stage
-  that CI runs, and no CI rehearsal was made for them. Floorplan and global
+  that CI runs. A rehearsal of commit `71f63af` ended with every part
+  passing, in 26 min 10 s on a machine shared with two other jobs (run r16
+  record). Floorplan and global
   placement now leave out the flow's metrics report, which writes no
   database: a rehearsal of `.ci/run` from a clean clone of commit
   `d9e6698` with an empty environment, on the idle build machine, passed in
