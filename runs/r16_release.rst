@@ -236,6 +236,14 @@ Not done
   error in its log, in 26 min 10 s, on a machine shared with ``make
   views-eco`` and a routing trial; its exit status was not captured, and
   its time says nothing of CI's on an idle machine.
-- Another way of routing the ECO was not tried: a route with every net
-  plain from the remap's database, in which the router routes only the
-  nets without wires first.
+
+A trial after the run, outside the flow, started that other way of routing
+the ECO: a plain ``detailed_route`` (8 threads, jemalloc, on CPUs 7 to 14,
+beside the CI rehearsal for its first half) on r16's ``5_1_remap.odb``,
+where the touched nets have no wires and every other net keeps its wires
+and guides, all of them plain. Its first pass took 44 min 32 s at a peak
+of 40.4 GB and ended with 6,245 violations of its own, so this start too
+works over the whole die, as the plain route over the routed ECO database
+did after r15 (3,579 violations after its first pass). It was stopped at
+the start of its second pass; which nets it would have changed was not
+read.

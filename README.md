@@ -133,11 +133,13 @@ configurations.
   the rest of the ECO went on from the second round's database, on which
   sign-off finds 6 corner-spacing violations. That database is not a
   release.
-  The next thing to try is a route with every net plain, started from the
-  remap's database, in which the router first routes only the nets without
-  wires (its incremental start). It was not tried; in a trial after r15 a
-  plain route over the already routed ECO database worked over the whole
-  die (first pass 21 min, 3,579 violations).
+  A plain route is no way out either: over the routed ECO database
+  (trial after r15) its first pass took 21 min and left 3,579
+  violations, and from the remap's database, where only the touched nets
+  lack wires (trial after r16), 44 min and 6,245, so it works over the
+  whole die. A repair that converges is still to be found; one idea not
+  yet tried is to route each round's nets together with every net that
+  an earlier round paired them with.
 - The judgement of the ECO's global route reads the setup estimate before
   and after the remap, but no overflow figure (run r15 record).
 - Clock tree limits: insertion 405 ps against 400, skew 153 ps against 114
