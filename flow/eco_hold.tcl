@@ -154,6 +154,24 @@ proc kfit_route_held {block drc_report route_log} {
   set violations [regexp -all -line {^violation type:} [read $report]]
   close $report
   if {$violations} {
+    # A net that the router leaves shorted to a blockage of the repair
+    # rounds (flow/eco_route_fix.tcl) cannot leave it there; such nets are
+    # listed beside the report for the round's second try.
+    set stuck {}
+    set rule ""
+    set report [open $drc_report]
+    foreach line [split [read $report] \n] {
+      if {[regexp {^violation type: (.*)$} $line -> rule]} continue
+      if {$rule eq "Short" && [regexp {^\s*srcs:\s*obstruction:\s+net:(\S+)\s*$} $line -> name]} {
+        lappend stuck $name
+      }
+    }
+    close $report
+    if {[llength $stuck]} {
+      set out [open [file rootname $drc_report]_stuck.txt w]
+      puts $out [join [lsort -unique $stuck] \n]
+      close $out
+    }
     utl::error FLW 991 "$violations routing violations are left ([file tail $drc_report])."
   }
 

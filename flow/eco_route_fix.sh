@@ -18,6 +18,7 @@ threads=$6
 shift 7
 
 flow=$(cd "$(dirname "$0")" && pwd)
+route=("$@")
 strip=${KFIT_DRC_STRIP:-60}
 
 check() {
@@ -38,12 +39,23 @@ check "$frozen" "$reports/5_3_drc_frozen.rpt" "$logs/5_3_drc_frozen.log"
 input=5_2_eco_route.odb
 for round in $(seq 1 $((rounds + 1))); do
   check "$results/$input" "$reports/5_3_drc_$round.rpt" "$logs/5_3_drc_$round.log"
-  rm -f "$results/5_3_fix_$round.odb"
+  rm -f "$results/5_3_fix_$round.odb" "$reports/5_3_fix_${round}_drc_stuck.txt"
   previous=$(for earlier in $(seq 1 $((round - 1))); do echo "$reports/5_3_drc_$earlier.rpt"; done)
-  KFIT_FIX_ROUND=$round KFIT_FIX_LAST=$((round > rounds)) KFIT_FIX_IN=$input KFIT_FIX_OUT=5_3_fix_$round.odb \
-    KFIT_FIX_PREV="$previous" KFIT_FIX_REACH=${KFIT_FIX_REACH:-0.3} \
-    KFIT_FIX_REPORT=$reports/5_3_drc_$round.rpt KFIT_FIX_BASE=$reports/5_3_drc_frozen.rpt \
-    "$@" RUN_SCRIPT="$flow/eco_route_fix.tcl" RUN_LOG_NAME_STEM=5_3_fix_$round
+  fix() {
+    KFIT_FIX_ROUND=$round KFIT_FIX_LAST=$((round > rounds)) KFIT_FIX_IN=$input KFIT_FIX_OUT=5_3_fix_$round.odb \
+      KFIT_FIX_PREV="$previous" KFIT_FIX_BLOCK=${KFIT_FIX_BLOCK:-0.01} KFIT_FIX_KEEP="$1" \
+      KFIT_FIX_REPORT=$reports/5_3_drc_$round.rpt KFIT_FIX_BASE=$reports/5_3_drc_frozen.rpt \
+      "${route[@]}" RUN_SCRIPT="$flow/eco_route_fix.tcl" RUN_LOG_NAME_STEM=5_3_fix_$round$2
+  }
+  # A round whose route leaves nets shorted to its blockages (listed in
+  # the _stuck file) is tried once more with those nets held.
+  if ! fix "" ""; then
+    stuck=$reports/5_3_fix_${round}_drc_stuck.txt
+    [ -s "$stuck" ] || exit 1
+    echo "eco-route-fix: round $round again with $(wc -l < "$stuck") nets held that its blockages stopped"
+    mv "$stuck" "$reports/5_3_fix_${round}_held.txt"
+    fix "$(cat "$reports/5_3_fix_${round}_held.txt")" _again
+  fi
   [ -s "$results/5_3_fix_$round.odb" ] || { echo "eco-route-fix: round $round wrote no database" >&2; exit 1; }
   if grep -q '^KFIT FIX CLEAN$' "$logs/5_3_fix_$round.log"; then
     cp "$results/5_3_fix_$round.odb" "$results/5_route.odb"

@@ -61,6 +61,18 @@ set by_name {}
 foreach net [$block getNets] {
   dict set by_name [string map {\\ ""} [$net getName]] $net
 }
+# A second try of a round (flow/eco_route_fix.sh) keeps the nets that the
+# first try left shorted to a blockage in KFIT_FIX_KEEP: they keep their
+# wires, held, and the other nets of their markers go round the blockage.
+set keep {}
+if {[info exists ::env(KFIT_FIX_KEEP)]} {
+  foreach name $::env(KFIT_FIX_KEEP) {
+    lappend keep [string map {\\ ""} $name]
+  }
+  if {[llength $keep]} {
+    utl::info FLW 966 "Round $::env(KFIT_FIX_ROUND), second try: [llength $keep] nets that the first try left on a blockage are held."
+  }
+}
 set released {}
 dict for {key srcs} $new {
   set named 0
@@ -74,95 +86,58 @@ dict for {key srcs} $new {
       utl::error FLW 976 "Marker [join $key] names net $name, which the database lacks."
     }
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    dict set released [$net getName] $net
     incr named
+    if {[string map {\\ ""} $name] in $keep} continue
+    dict set released [$net getName] $net
   }
   if {!$named} {
     utl::error FLW 977 "Marker [join $key] ($srcs) names no signal net to route again."
   }
 }
-# A marker that an earlier round's check found as well comes from nets that
-# the router laid the same way again in the same surroundings (a trial on
-# run r15's ECO route: a same-net M5 spacing marker of net5382 after two
-# rounds, and an end-of-line marker between net6489 and net6510 in the
-# second and fourth rounds, net6510 having gone elsewhere in the third). The nets with wires or vias within KFIT_FIX_REACH um of such a
-# marker, on its layer or the next one up or down, are routed again too.
-# They are sought among the nets of the cells within 5 um. Taking every
-# net of the cells within 2 um instead, 147 nets for that one marker, left
-# 30 new markers around it in the trial.
-set repeated {}
+# A marker that an earlier round's check found as well comes back when the
+# router lays the same nets the same way again: it does not see the
+# violation itself (it reports a clean route), so routing the named nets
+# again, or their neighbours as well, does not remove it. In run r16 four
+# corner-spacing markers on M2 came back in the same places after two
+# rounds, and releasing the nets within 0.3 um of them too left 11, 16 and
+# 22 new markers in the next rounds. So the box of every new marker of an
+# earlier round, grown by KFIT_FIX_BLOCK um on each side, is made a routing
+# blockage on its layer for this round's route only, so that the router
+# must lay the nets another way there; in a trial from r16's second round a
+# blockage for the repeated markers alone let a net come back to its old
+# place in the round after. The blockages sit in the gaps that the markers
+# mark, which hold no wire; one that a routed net cannot leave (a pin's
+# only access) brings the round's second try, with that net held.
+set repeated 0
+set blockages {}
 if {[llength $::env(KFIT_FIX_PREV)]} {
   set previous {}
   foreach report $::env(KFIT_FIX_PREV) {
     foreach marker [kfit_markers $report] {
-      dict set previous [lrange $marker 0 2] 1
+      if {![dict exists $base [lrange $marker 0 2]]} {
+        dict set previous [lrange $marker 0 2] 1
+      }
     }
   }
   dict for {key srcs} $new {
     if {[dict exists $previous $key]} {
-      lappend repeated $key
+      incr repeated
     }
   }
-}
-if {[llength $repeated]} {
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($::env(KFIT_FIX_REACH) * $dbu)}]
-  set search [expr {5 * $dbu}]
-  set zones {}
-  foreach key $repeated {
+  set grow [expr {round($::env(KFIT_FIX_BLOCK) * $dbu)}]
+  foreach key [dict keys $previous] {
     regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [lindex $key 2] -> x0 y0 x1 y1
-    set level [[$tech findLayer [lindex $key 1]] getRoutingLevel]
-    lappend zones [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
-      [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}] $level]
-  }
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach zone $zones {
-      lassign $zone x0 y0 x1 y1
-      if {[$box xMax] < $x0 - $search || [$box xMin] > $x1 + $search
-          || [$box yMax] < $y0 - $search || [$box yMin] > $y1 + $search} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set candidates [$net getName] $net
-        }
-      }
-      break
+    set layer [$tech findLayer [lindex $key 1]]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      utl::error FLW 969 "Marker [join $key] is not on a routing layer."
     }
+    lappend blockages [odb::dbObstruction_create $block $layer \
+      [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+      [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
   }
-  set around 0
-  dict for {name net} $candidates {
-    if {[dict exists $released $name] || [$net getWire] eq "NULL"} continue
-    set near 0
-    foreach shape [kfit_net_shapes [$net getWire]] {
-      if {[lindex $shape 0] eq "via"} {
-        lassign $shape kind via sx0 sy0 layer
-        set sx1 $sx0
-        set sy1 $sy0
-        set low [[$tech findLayer $layer] getRoutingLevel]
-        set high [expr {$low + 1}]
-      } else {
-        lassign $shape kind tech_layer sx0 sy0 sx1 sy1 layer
-        set low [$tech_layer getRoutingLevel]
-        set high $low
-      }
-      foreach zone $zones {
-        lassign $zone x0 y0 x1 y1 level
-        if {$high < $level - 1 || $low > $level + 1} continue
-        if {$sx1 < $x0 || $sx0 > $x1 || $sy1 < $y0 || $sy0 > $y1} continue
-        set near 1
-        break
-      }
-      if {$near} break
-    }
-    if {$near} {
-      dict set released $name $net
-      incr around
-    }
-  }
-  utl::info FLW 981 "Round $::env(KFIT_FIX_ROUND): [llength $repeated] markers found in an earlier round too; $around nets near them lose their wires as well."
+  utl::info FLW 981 "Round $::env(KFIT_FIX_ROUND): $repeated of the new markers were found in an earlier round too; [llength $blockages] routing blockages at the earlier rounds' new markers for this round."
 }
 
 foreach net [dict values $released] {
@@ -175,6 +150,9 @@ utl::info FLW 978 "Round $::env(KFIT_FIX_ROUND): [dict size $released] nets lose
 
 set stem 5_3_fix_$::env(KFIT_FIX_ROUND)
 kfit_route_held $block $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(LOG_DIR)/${stem}_drt.log
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 global_connect

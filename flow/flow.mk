@@ -247,8 +247,13 @@ eco-route: $(if $(FLOW_ONLY),,eco-remap)
 # repeats, for ECO_FIX_ROUNDS rounds at most (flow/eco_route_fix.sh). In a
 # trial on r15's ECO route the rounds left 212, 41, 11 and 10 new markers,
 # each round about 10 minutes and the check 2 min 15 s at 14 threads and
-# 15.4 GB. A marker that an earlier round found too brings the nets within
-# KFIT_FIX_REACH (0.3 um) of it into the round (flow/eco_route_fix.tcl).
+# 15.4 GB. Most of what is left are corner-spacing markers at cell pins,
+# between the access via of a routed net and that of a held one, which the
+# router does not see and lays again the same way when routed again. So
+# each new marker of an earlier round becomes a routing blockage in the
+# later rounds, grown by KFIT_FIX_BLOCK (0.01 um); a net that the router
+# then leaves on a blockage is held in a second try of the round
+# (flow/eco_route_fix.tcl, flow/eco_hold.tcl).
 ECO_FIX_ROUNDS ?= 8
 ECO_DRC_THREADS ?= 14
 
