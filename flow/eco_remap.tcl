@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] grt_overflow.tcl]
 
 # SESSIONS
 # The form of each replacement is chosen by timing the banned cells, which
@@ -368,6 +369,11 @@ if {$::env(KFIT_REMAP_STEP) eq "remap"} {
   }
   global_route -end_incremental
   utl::info FLW 980 "[dict size $touched] nets lose their wires and are routed again."
+
+  # OVERFLOW AT GLOBAL ROUTE (flow/grt_overflow.tcl)
+  if {[kfit_grt_overflow $block "the remap"] > 0} {
+    utl::error FLW 958 "The global route after the remap overflows; detailed routing is not started."
+  }
 
   # TIMING AT GLOBAL ROUTE
   # The routes of every net give the estimate, so that before and after

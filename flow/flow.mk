@@ -80,7 +80,7 @@ FLOW_SCRIPTS_PLACE = $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR
 FLOW_SCRIPTS_CTS = $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/kfit_func.sdc $(FLOW_DIR)/set_rc.tcl
 
 # STAGES
-.PHONY: synth floorplan gplace place cts grt route repair final eco-swap eco-remap eco-route eco-route-fix eco-route-fix-fault eco-repair eco eco-ref flow-check flow-check-faults route-memory-faults
+.PHONY: synth floorplan gplace place cts grt route repair final eco-swap eco-remap eco-route eco-route-fix eco-route-fix-fault eco-overflow-fault eco-repair eco eco-ref flow-check flow-check-faults route-memory-faults
 
 synth:
 	$(FLOW_STAGE) synth $(FLOW_RESULTS) $(FLOW_RESULTS)/1_synth.odb "DESIGN SYNTHESIS" \
@@ -220,7 +220,7 @@ ECO_FROZEN = signoff/kfit_eco_frozen.toml
 
 eco-remap: $(if $(FLOW_ONLY),,eco-swap)
 	$(FLOW_STAGE) eco-remap $(ECO_RESULTS) $(ECO_RESULTS)/5_1_remap.odb "DESIGN TIMING ROUTING ECO" \
-	  "$(ECO_RESULTS)/5_0_swap.odb $(ECO_RESULTS)/5_0_swap.sdc $(FLOW_DIR)/eco_remap.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc $(ECO_INPUTS)" -- \
+	  "$(ECO_RESULTS)/5_0_swap.odb $(ECO_RESULTS)/5_0_swap.sdc $(FLOW_DIR)/eco_remap.tcl $(FLOW_DIR)/grt_overflow.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/kfit_func.sdc $(ECO_INPUTS)" -- \
 	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) $(ECO_REMAP_SETTINGS) \
 	  run RUN_SCRIPT=$(FLOW_DIR)/eco_remap.tcl RUN_LOG_NAME_STEM=5_1_remap
 	$(PYTHON) scripts/eco_frozen.py $(ECO_RESULTS)/5_1_remap_cells.txt $(ECO_FROZEN) --check
@@ -283,6 +283,15 @@ eco-route-fix-fault:
 	  $(call ECO_MAKE_WITH,$(FLOW_ROUTE_CPUS),$(FLOW_ROUTE_CORES)) FLOW_VARIANT=$(ECO_FIX_FAULT_VARIANT) run
 	grep -q 'FLW-0980' $(ECO_FIX_FAULT_LOGS)/5_3_fix_1.log
 	test ! -e $(ECO_FIX_FAULT)/5_route.odb
+
+# The remap's overflow reading (flow/grt_overflow.tcl) must stop the step
+# on an overflow: here on the remap's database with one M3 GCell's usage
+# raised above its capacity.
+eco-overflow-fault:
+	! KFIT_OVERFLOW_ODB=$(ECO_RESULTS)/5_1_remap.odb openroad -exit -no_splash -threads 2 \
+	  $(FLOW_DIR)/grt_overflow_fault.tcl > $(ECO_LOGS)/overflow_fault.log 2>&1
+	grep -q 'FLW-0958' $(ECO_LOGS)/overflow_fault.log
+	grep -q 'overflow 0 over' $(ECO_LOGS)/overflow_fault.log
 
 eco-repair: $(if $(FLOW_ONLY),,eco-route-fix)
 	$(FLOW_STAGE) eco $(ECO_RESULTS) $(ECO_RESULTS)/6_1_fill.odb "DESIGN TIMING ROUTING ECO" \

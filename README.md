@@ -215,8 +215,10 @@ make eco-kit-checks # sign-off's frozen check on the ECO database with the kit's
 Each own check has a fault case that it must fail on: `make
 flow-check-faults`, `scan-shift-fault`, `kit-check-fault`,
 `banned-count-fault`, `frozen-check-fault`, `views-fault`,
-`route-memory-faults` and `eco-route-fix-fault` (the ECO's route repair
-must fail when its rounds run out with new markers left).
+`route-memory-faults`, `eco-route-fix-fault` (the ECO's route repair
+must fail when its rounds run out with new markers left) and
+`eco-overflow-fault` (the remap's overflow reading must stop the step when
+one GCell's usage is raised above its capacity).
 
 `make ci` is what `.ci/run` calls; it runs the bench, coverage, mutants
 and four-state part beside the flow, on CPUs 0 to 6, and once the placed
