@@ -806,7 +806,12 @@ the global routes with its value before the remap and stops before
 detailed routing when it fell by more than 5 ps
 (``KFIT_REMAP_SETUP_LOSS``). The estimate on global routes does not match
 extraction on this database, so the step judges what the remap takes
-rather than the sign. The detailed router then works on the touched nets
+rather than the sign. It also reads the global route's overflow, by
+layer, from the GCell grid in which the router leaves each GCell's
+capacity and usage (``flow/grt_overflow.tcl``), and stops on any; on r16's
+remap database it read 0 on M2 to M7 (M2: 1,422,154 tracks used of
+1,870,929), and ``make eco-overflow-fault`` shows it stopping when one
+GCell's usage is raised above its capacity. The detailed router then works on the touched nets
 only: in a session of its own every other routed net is made special, its
 wires copied as special wiring that the router treats as fixed, its own
 wire detached (on writing back, the router removes the wire of every net
@@ -834,24 +839,42 @@ database the same way once. That check also marks shapes of the frozen
 database, which passes sign-off's routing check (287 markers over the
 die), so only a marker that the frozen database lacks, by rule, layer and
 box, counts as new. The nets that the new markers name lose their wires
-and are routed again with every other wire held, as above. A marker that
-an earlier round found as well comes from nets that the router laid the
-same way again in the same surroundings, so the nets with wires or vias
-within 0.3 um of it, on its layer or the next, are routed again too
-(``KFIT_FIX_REACH``). The stage writes ``5_route.odb`` once a check finds
-no new marker, and fails after eight rounds (``ECO_FIX_ROUNDS``; ``make
-eco-route-fix-fault`` shows it failing with none allowed). On r15's ECO
-route, in a trial before run r16, the checks found 212 new markers (sign-off
-had found 197), then 41 and 11, and each round took about 10 minutes, the
-check 2 min 15 s at 14 threads and 15.4 GB. In the third round five
-markers, all on one M5 wire of net5382, had come back; taking every net of
-the cells within 2 um of them (147 nets) left 30 new markers, against 10
-with the nets within 0.3 um (9 nets). In run r16, which took the nets
-near markers found in any earlier round, the checks found 212, 41, 11, 16
-and 22 new markers, so the repair does not converge; the run was stopped
-in its fifth round and the ECO went on from the second round's database,
-on which sign-off finds 6 corner-spacing violations (run r16 record). A net with a wire or via on M1 or M2 over a new cell
-loses its wires and is routed again as well, since held it could block the
+and are routed again with every other wire held, as above. The stage
+writes ``5_route.odb`` once a check finds no new marker, and fails after
+eight rounds (``ECO_FIX_ROUNDS``; ``make eco-route-fix-fault`` shows it
+failing with none allowed). On r15's ECO route, in a trial before run r16,
+the checks found 212 new markers (sign-off had found 197), then 41 and 11,
+and each round took about 10 minutes, the check 2 min 15 s at 14 threads
+and 15.4 GB.
+
+Most markers that the rounds leave are corner spacings on M2 at cell
+pins, between the access via of a routed net and that of its neighbour on
+the same cell, and the router reports its route clean around them: routed
+again, the nets come back to the same places. Run r16 therefore first took
+the nets with wires within 0.3 um of a marker that an earlier round had
+found too into the round as well; its checks found 212, 41, 11, 16 and 22
+new markers, so that repair did not converge, and the run went on from the
+second round's database, on which sign-off found 6 corner-spacing
+violations, all of them among the 11 that our check found there (run r16
+record). Two other ways were tried on r16's build after the run: keeping
+plain, not special, every net within 0.2 um of the routed nets' guides
+(26,492 nets in the first round) took a round 33 minutes and left 17 new
+markers after the first round and 13 after the second, among them the
+same corner spacings; keeping plain the nets on the cells that the routed
+nets reach was still in its first pass after 20 minutes and was stopped.
+What the rounds do now is block the places: every new marker of an
+earlier round becomes a routing blockage, its box grown by 0.01 um
+(``KFIT_FIX_BLOCK``), for the route of each later round, and is removed
+after it. A blockage sits in the gap that its marker marks, so it covers
+no wire of a held net; where a routed net cannot leave it (a pin whose
+only access is there; the router then reports a short with the blockage),
+the round is tried once more with that net held, and the other nets of
+the marker go round the blockage. From r16's second-round database,
+blocking only the repeated markers took the new markers from 11 to 10 and
+then 2, both of them places that the round before had blocked, which is
+why every earlier marker is now blocked.
+
+A net with a wire or via on M1 or M2 over a new cell loses its wires and is routed again as well, since held it could block the
 cell's pins and leave a short. In a trial on r13's ECO database such nets
 were first left to the router with their wires in place, and the router
 stopped in its third pass with DRT-1231 on the scan enable pin of an

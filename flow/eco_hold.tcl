@@ -118,6 +118,10 @@ proc kfit_route_held {block drc_report route_log} {
   append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  # The repair rounds end the router early (KFIT_HOLD_END_ITER): a net held
+  # against a blockage keeps it in its last passes, about 2 minutes each,
+  # until the 64th (run r16's build, a round's first try).
+  append_env_var route_args KFIT_HOLD_END_ITER -droute_end_iter 1
 
   # A pin without an access point (DRT-1231) stops the router at the end of
   # its pass. Such a net loses its wires as well, and the route starts again.
@@ -154,16 +158,18 @@ proc kfit_route_held {block drc_report route_log} {
   set violations [regexp -all -line {^violation type:} [read $report]]
   close $report
   if {$violations} {
-    # A net that the router leaves shorted to a blockage of the repair
-    # rounds (flow/eco_route_fix.tcl) cannot leave it there; such nets are
-    # listed beside the report for the round's second try.
+    # A net that the router leaves on or too near a blockage of the repair
+    # rounds (flow/eco_route_fix.tcl) cannot leave it; such nets are listed
+    # beside the report for the round's next try.
     set stuck {}
-    set rule ""
     set report [open $drc_report]
     foreach line [split [read $report] \n] {
-      if {[regexp {^violation type: (.*)$} $line -> rule]} continue
-      if {$rule eq "Short" && [regexp {^\s*srcs:\s*obstruction:\s+net:(\S+)\s*$} $line -> name]} {
-        lappend stuck $name
+      if {[regexp {^\s*srcs:(.*)$} $line -> srcs] && [string match "*obstruction:*" $srcs]} {
+        foreach src $srcs {
+          if {[regexp {^net:(.+)$} $src -> name]} {
+            lappend stuck $name
+          }
+        }
       }
     }
     close $report

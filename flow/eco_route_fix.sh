@@ -43,19 +43,27 @@ for round in $(seq 1 $((rounds + 1))); do
   previous=$(for earlier in $(seq 1 $((round - 1))); do echo "$reports/5_3_drc_$earlier.rpt"; done)
   fix() {
     KFIT_FIX_ROUND=$round KFIT_FIX_LAST=$((round > rounds)) KFIT_FIX_IN=$input KFIT_FIX_OUT=5_3_fix_$round.odb \
-      KFIT_FIX_PREV="$previous" KFIT_FIX_BLOCK=${KFIT_FIX_BLOCK:-0.01} KFIT_FIX_KEEP="$1" \
+      KFIT_FIX_PREV="$previous" KFIT_FIX_BLOCK=${KFIT_FIX_BLOCK:-0.01} KFIT_FIX_KEEP="$1" KFIT_HOLD_END_ITER=${KFIT_FIX_END_ITER:-20} \
       KFIT_FIX_REPORT=$reports/5_3_drc_$round.rpt KFIT_FIX_BASE=$reports/5_3_drc_frozen.rpt \
       "${route[@]}" RUN_SCRIPT="$flow/eco_route_fix.tcl" RUN_LOG_NAME_STEM=5_3_fix_$round$2
   }
-  # A round whose route leaves nets shorted to its blockages (listed in
-  # the _stuck file) is tried once more with those nets held.
-  if ! fix "" ""; then
+  # A round whose route leaves nets on or too near its blockages (listed
+  # in the _stuck file) is tried again with those nets held as well, at
+  # most three tries.
+  held=$reports/5_3_fix_${round}_held.txt
+  : > "$held"
+  for try in 1 2 3; do
+    if fix "$(cat "$held")" "$([ "$try" = 1 ] || echo "_try$try")"; then
+      break
+    fi
     stuck=$reports/5_3_fix_${round}_drc_stuck.txt
-    [ -s "$stuck" ] || exit 1
-    echo "eco-route-fix: round $round again with $(wc -l < "$stuck") nets held that its blockages stopped"
-    mv "$stuck" "$reports/5_3_fix_${round}_held.txt"
-    fix "$(cat "$reports/5_3_fix_${round}_held.txt")" _again
-  fi
+    if [ "$try" = 3 ] || [ ! -s "$stuck" ]; then
+      exit 1
+    fi
+    sort -u "$held" "$stuck" -o "$held"
+    rm -f "$stuck"
+    echo "eco-route-fix: round $round again with $(wc -l < "$held") nets held that its blockages stopped"
+  done
   [ -s "$results/5_3_fix_$round.odb" ] || { echo "eco-route-fix: round $round wrote no database" >&2; exit 1; }
   if grep -q '^KFIT FIX CLEAN$' "$logs/5_3_fix_$round.log"; then
     cp "$results/5_3_fix_$round.odb" "$results/5_route.odb"
