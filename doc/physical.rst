@@ -862,17 +862,29 @@ plain, not special, every net within 0.2 um of the routed nets' guides
 markers after the first round and 13 after the second, among them the
 same corner spacings; keeping plain the nets on the cells that the routed
 nets reach was still in its first pass after 20 minutes and was stopped.
-What the rounds do now is block the places: every new marker of an
-earlier round becomes a routing blockage, its box grown by 0.01 um
-(``KFIT_FIX_BLOCK``), for the route of each later round, and is removed
-after it. A blockage sits in the gap that its marker marks, so it covers
-no wire of a held net; where a routed net cannot leave it (a pin whose
-only access is there; the router then reports a short with the blockage),
-the round is tried once more with that net held, and the other nets of
-the marker go round the blockage. From r16's second-round database,
-blocking only the repeated markers took the new markers from 11 to 10 and
-then 2, both of them places that the round before had blocked, which is
-why every earlier marker is now blocked.
+What the rounds do now is block the places: a marker that two checks
+have found (this round's and an earlier one, or two earlier ones) becomes
+a routing blockage, its box grown by 0.01 um (``KFIT_FIX_BLOCK``), for the
+round's route, and is removed after it. A blockage stands in the gap that
+its marker marks; where a routed net cannot leave it (a pin whose only
+access is there; the router then reports a short or a spacing with the
+blockage), the round is tried again with that net held, at most three
+tries, and the other nets of the marker go round the blockage. These were
+trials on r16's build after the run, from the second round's database (11
+new markers, 10 of them found before): blocking the repeated markers took
+the new markers to 10, 2, 1 and then 0 in four rounds, the first three of
+them in a second try (3, 2 and 2 nets held); the check after the fourth
+found only the 277 markers that the frozen database has as well. The 2 left after the second of them were places
+that the round before had blocked, so the last of those rounds blocked
+every place that two checks had found (19 blockages), which is the rule
+now. A stage run on r16's
+build that blocked every earlier new marker instead (212 blockages in the
+second round) did not get through that round: its first try left 3 nets
+on blockages, and its second, with the router stopped after 20 passes,
+left a short between two routed nets; that rule and that limit were
+dropped. No stage run has yet gone through the rounds with the rule now
+committed: one on r16's build from the held-wire route was in its second
+round when these notes were written.
 
 A net with a wire or via on M1 or M2 over a new cell loses its wires and is routed again as well, since held it could block the
 cell's pins and leave a short. In a trial on r13's ECO database such nets

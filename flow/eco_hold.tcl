@@ -118,10 +118,6 @@ proc kfit_route_held {block drc_report route_log} {
   append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  # The repair rounds end the router early (KFIT_HOLD_END_ITER): a net held
-  # against a blockage keeps it in its last passes, about 2 minutes each,
-  # until the 64th (run r16's build, a round's first try).
-  append_env_var route_args KFIT_HOLD_END_ITER -droute_end_iter 1
 
   # A pin without an access point (DRT-1231) stops the router at the end of
   # its pass. Such a net loses its wires as well, and the route starts again.

@@ -43,7 +43,7 @@ for round in $(seq 1 $((rounds + 1))); do
   previous=$(for earlier in $(seq 1 $((round - 1))); do echo "$reports/5_3_drc_$earlier.rpt"; done)
   fix() {
     KFIT_FIX_ROUND=$round KFIT_FIX_LAST=$((round > rounds)) KFIT_FIX_IN=$input KFIT_FIX_OUT=5_3_fix_$round.odb \
-      KFIT_FIX_PREV="$previous" KFIT_FIX_BLOCK=${KFIT_FIX_BLOCK:-0.01} KFIT_FIX_KEEP="$1" KFIT_HOLD_END_ITER=${KFIT_FIX_END_ITER:-20} \
+      KFIT_FIX_PREV="$previous" KFIT_FIX_BLOCK=${KFIT_FIX_BLOCK:-0.01} KFIT_FIX_KEEP="$1" \
       KFIT_FIX_REPORT=$reports/5_3_drc_$round.rpt KFIT_FIX_BASE=$reports/5_3_drc_frozen.rpt \
       "${route[@]}" RUN_SCRIPT="$flow/eco_route_fix.tcl" RUN_LOG_NAME_STEM=5_3_fix_$round$2
   }

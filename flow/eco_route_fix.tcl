@@ -100,34 +100,48 @@ dict for {key srcs} $new {
 # again, or their neighbours as well, does not remove it. In run r16 four
 # corner-spacing markers on M2 came back in the same places after two
 # rounds, and releasing the nets within 0.3 um of them too left 11, 16 and
-# 22 new markers in the next rounds. So the box of every new marker of an
-# earlier round, grown by KFIT_FIX_BLOCK um on each side, is made a routing
-# blockage on its layer for this round's route only, so that the router
-# must lay the nets another way there; in a trial from r16's second round a
-# blockage for the repeated markers alone let a net come back to its old
-# place in the round after. The blockages sit in the gaps that the markers
-# mark, which hold no wire; one that a routed net cannot leave (a pin's
-# only access) brings the round's second try, with that net held.
+# 22 new markers in the next rounds. So a marker that two checks have found
+# (this round's and an earlier one, or two earlier ones) becomes a routing
+# blockage on its layer, its box grown by KFIT_FIX_BLOCK um on each side,
+# for this round's route only, so that the router must lay the nets
+# another way there. In trials on r16's build, blocking this round's
+# repeated markers alone took the new markers from 11 to 10 and then 2,
+# both at places that the round before had blocked; blocking every earlier
+# marker (212 blockages in the second round) left nets stuck on blockages
+# through three tries. A blockage that a routed net cannot leave (a pin
+# whose only access is there) brings the round's next try, with that net
+# held.
 set repeated 0
 set blockages {}
 if {[llength $::env(KFIT_FIX_PREV)]} {
-  set previous {}
+  set seen {}
   foreach report $::env(KFIT_FIX_PREV) {
+    set found {}
     foreach marker [kfit_markers $report] {
       if {![dict exists $base [lrange $marker 0 2]]} {
-        dict set previous [lrange $marker 0 2] 1
+        dict set found [lrange $marker 0 2] 1
       }
+    }
+    foreach key [dict keys $found] {
+      dict incr seen $key
+    }
+  }
+  set blocked {}
+  dict for {key count} $seen {
+    if {$count >= 2} {
+      dict set blocked $key 1
     }
   }
   dict for {key srcs} $new {
-    if {[dict exists $previous $key]} {
+    if {[dict exists $seen $key]} {
       incr repeated
+      dict set blocked $key 1
     }
   }
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
   set grow [expr {round($::env(KFIT_FIX_BLOCK) * $dbu)}]
-  foreach key [dict keys $previous] {
+  foreach key [dict keys $blocked] {
     regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [lindex $key 2] -> x0 y0 x1 y1
     set layer [$tech findLayer [lindex $key 1]]
     if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
@@ -137,7 +151,7 @@ if {[llength $::env(KFIT_FIX_PREV)]} {
       [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
       [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
   }
-  utl::info FLW 981 "Round $::env(KFIT_FIX_ROUND): $repeated of the new markers were found in an earlier round too; [llength $blockages] routing blockages at the earlier rounds' new markers for this round."
+  utl::info FLW 981 "Round $::env(KFIT_FIX_ROUND): $repeated of the new markers were found in an earlier round too; [llength $blockages] routing blockages at markers that two checks found, for this round."
 }
 
 foreach net [dict values $released] {

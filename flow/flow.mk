@@ -250,10 +250,10 @@ eco-route: $(if $(FLOW_ONLY),,eco-remap)
 # 15.4 GB. Most of what is left are corner-spacing markers at cell pins,
 # between the access via of a routed net and that of a held one, which the
 # router does not see and lays again the same way when routed again. So
-# each new marker of an earlier round becomes a routing blockage in the
-# later rounds, grown by KFIT_FIX_BLOCK (0.01 um); a net that the router
-# then leaves on a blockage is held in a second try of the round
-# (flow/eco_route_fix.tcl, flow/eco_hold.tcl).
+# a marker that two checks have found becomes a routing blockage in the
+# round's route, grown by KFIT_FIX_BLOCK (0.01 um); a net that the router
+# then leaves on or too near a blockage is held in the round's next try,
+# at most three (flow/eco_route_fix.tcl, flow/eco_hold.tcl).
 ECO_FIX_ROUNDS ?= 8
 ECO_DRC_THREADS ?= 14
 

@@ -29,6 +29,15 @@ are open as tool items. Release 1.3 is therefore not cut, and release 1.2
 last release; its ECO database was made under the earlier, narrower
 reading of the ban and holds the 377 cells.
 
+After run r16 the repair rounds were changed: a marker that two checks
+have found becomes a routing blockage for the round's route, and a net
+that cannot leave a blockage is held in a further try. In trials on r16's
+build, from the second round's database, this took the new markers from 11
+to 10, 2, 1 and 0 in four rounds. No stage run has gone through every round with it yet,
+and no sign-off has read a database that it made, so the figures below
+stay r16's. The remap now also reads the global route's overflow (0 on
+M2 to M7 in r16's remap database).
+
 The design is **not signed off** in the full sense of the requirements:
 besides the ECO's routing, one of our own scripts fails, the clock tree
 misses its insertion and skew limits. Both stand in `signoff/pending`.
@@ -126,22 +135,30 @@ configurations.
   end-of-line rules against special wiring, so it ends clean by its own
   count while the router's check with every net plain, like sign-off,
   finds such violations between new and held wires (212 in runs r15 and
-  r16). `make eco-route-fix` repairs them in rounds: it routes again the
-  nets that the new markers name, and those near markers that come back,
-  with every other net held. In run r16 the rounds left 212, 41, 11, 16 and
-  22 new markers, so the repair does not converge and the run stopped it;
-  the rest of the ECO went on from the second round's database, on which
-  sign-off finds 6 corner-spacing violations. That database is not a
-  release.
+  r16). `make eco-route-fix` repairs them in rounds. In run r16 the
+  rounds, which also released the nets near markers that came back, left
+  212, 41, 11, 16 and 22 new markers and did not converge; the rest of the
+  ECO went on from the second round's database, on which sign-off finds 6
+  corner-spacing violations. That database is not a release. Most markers
+  left are corner spacings at cell pins that the router lays the same way
+  whenever it routes those nets again. The rounds now turn a marker that
+  two checks have found into a routing blockage for the round's route,
+  and hold a net that cannot leave a blockage in a further try. In trials
+  on r16's build after the run, from the second round's database, that
+  took the new markers from 11 to 10, 2, 1 and 0 in four rounds
+  (`doc/physical.rst`); no stage run has yet gone through every round
+  with it, and no sign-off has read a database that it made.
   A plain route is no way out either: over the routed ECO database
   (trial after r15) its first pass took 21 min and left 3,579
   violations, and from the remap's database, where only the touched nets
   lack wires (trial after r16), 44 min and 6,245, so it works over the
-  whole die. A repair that converges is still to be found; one idea not
-  yet tried is to route each round's nets together with every net that
-  an earlier round paired them with.
-- The judgement of the ECO's global route reads the setup estimate before
-  and after the remap, but no overflow figure (run r15 record).
+  whole die. Keeping the neighbours of the routed nets plain (every net
+  within 0.2 um of their guides, 26,492 nets) took 33 min a round and
+  left 17 and then 13 new markers (trials after r16).
+- The ECO's global route is now judged on overflow as well: the remap
+  reads it by layer from the GCell grid and stops on any (0 on M2 to M7
+  in r16's remap database, read after run r16; `make eco-overflow-fault`).
+  No release run has yet run the remap with this reading.
 - Clock tree limits: insertion 405 ps against 400, skew 153 ps against 114
   (r16, frozen database, as in r11 to r15). Five structures were tried
   (run r07 record); the worst pair is a flop launching into a clock

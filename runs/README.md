@@ -43,6 +43,14 @@ figure that the run did not reach.
 | r16 | one clean rebuild of commit `8e44850` from an empty build folder: frozen stages with the same DEF and netlist as r15's (detailed route 0 violations, 1 h 37 min at 14 threads, 42.3 GB); sign-off of the frozen database (extracted, SIGNOFF PASS; `--release` PASS) | +0.049 | 0 | +0.0150 | 0 | 0 router; drc passes (74,922 markers of stock rules) | 23,300 cells, 1,931 tables | [r16](r16_release.rst) |
 | r16 | kit-update ECO: remap and held-wire route as r15's in content; route repair in rounds (212, 41, 11, 16, 22 new markers) stopped as not converging, ECO continued from the second round's database, 14 flops to RVT for hold; sign-off on the update's Liberty copies (extracted, SIGNOFF FAIL: routing) | +0.022 | 0 | +0.0151 | - | 6 sign-off routing violations against held wires; drc passes (75,189 markers of stock rules) | 23,311 cells, 1,931 tables | [r16](r16_release.rst) |
 
+Trials after r16 (2026-12-27, on r16's build, no run number): the ECO's
+route repair with neighbours kept plain (17 and 13 new markers after two
+rounds, 33 and 18 minutes a round), with blockages at markers found before
+(from r16's second-round database 11, 10, 2, 1 and 0 new markers), and a
+stage run with every earlier marker blocked that stopped in its second
+round ([trials](r16_trials_blockage.txt)); and the remap's overflow read
+from r16's remap database, 0 on M2 to M7. None reached sign-off.
+
 Runs r01 to r05 are of 2026-12-23, r06 to r09 of 2026-12-24 and r10 to r13 of 2026-12-25 and r14 to r16 of 2026-12-26, all on the RTL
 at two lanes; r06 and later have the carry-save multiplier. The bench figures of
 the same RTL (`signoff run --only bench`, every run passing) are 56 triplets
