@@ -75,7 +75,8 @@ bits 27:18 are written and read back but not used by the fit.
        fraction bits, saturated at 0xFFFF
    * - cos
      - ``dphi[7:0]``
-     - 17:0 ``cos`` as a signed value with 16 fraction bits; 31:18 unused
+     - 17:0 ``cos`` as a signed value with 16 fraction bits; 31:18 stored
+       and read back, not used by the fit
    * - seed
      - ``a``
      - 17:0 ``SEED[a]``

@@ -91,9 +91,9 @@ time relative to their clocks. Both edges of a pin pass the synchronizer,
 so a reset takes effect at the second rising edge of its clock after the pin
 falls, and the domain leaves reset at the third rising edge after the pin
 rises. The constraints bound each pin to one ``clk`` period into its
-synchronizer and remove its hold check. The minimum length is 40 ns for
-either pin (the interface document, "Resets", gives it and what each reset
-does alone).
+synchronizer and remove its hold check. The interface document ("Resets")
+gives the minimum reset length of either pin and what each reset does
+alone.
 
 The top must provide:
 
@@ -101,8 +101,12 @@ The top must provide:
   uncertainty, and ``pclk`` at 100 MHz at most, in any phase to ``clk``,
 - both clocks running for the whole of every reset, since the reset
   reaches the registers only through clocked flops,
-- ``rst_n`` and ``presetn`` low for at least 40 ns, in any order and at any
-  time,
+- ``rst_n`` and ``presetn`` low for at least the minimum reset length of the
+  interface document ("Resets"), in any order and at any time,
+- ``pclk`` stopped only between APB transfers (it may stop while events
+  flow), and ``clk`` stopped only while no event is in flight and no APB
+  access is open (an event is in flight from its first object word until
+  its fourth candidate word has left or it is dropped),
 - ``scan_mode`` and ``scan_en`` held low in functional operation.
 
 Port budgets

@@ -214,8 +214,9 @@ A 13th and later word in the window is ignored and counted in
      - ignored
 
 An object takes part in the fit (its mask bit is set) when its type is not 3
-and its quality is at least ``QMIN``. An object with a clear mask bit still
-holds its index, so indices always give arrival order.
+and its quality is at least ``QMIN``. Objects that did not arrive have a
+clear mask bit. An object with a clear mask bit still holds its index, so
+indices always give arrival order.
 
 Candidate stream
 ----------------
@@ -287,7 +288,8 @@ Registers
 Every register is 32 bits wide and lives in the ``clk`` domain. An access
 crosses a four-phase handshake, so ``pready`` stays low for some ``pclk``
 cycles. At the nominal clocks a register or table access has four wait
-states, and a ``COMMIT`` has six to nine, more for a smaller ``RES_MSQ``.
+states, also when it ends with ``pslverr`` while the core is out of reset,
+and a ``COMMIT`` has six to nine, more for a smaller ``RES_MSQ``.
 Bits that a table does not name read 0 and are ignored on write.
 
 .. list-table::
@@ -548,16 +550,24 @@ its access phase, one ``pclk`` edge after the setup phase.
 The core-in-reset flag reaches the slave through two ``pclk`` flops. After a
 core reset, an access whose setup phase is sampled at the second ``pclk``
 edge after the core leaves reset, or later, is served. One sampled at the
-first such edge ends with ``pslverr``. The minimum reset length is 40 ns
-(four ``pclk`` periods) for either pin. It covers the two synchronizer stages
-and one handshake phase of the other clock.
+first such edge ends with ``pslverr`` and has no effect.
+
+The minimum reset length for either pin is four periods of the slower clock,
+and at least 40 ns. At the nominal clocks that is 40 ns. A pulse on either
+pin must span edges of its own clock for that pin's synchronizer to see it.
+A core reset must also hold the core-in-reset flag, a ``clk`` flop, high
+across a ``pclk`` edge for the slave's synchronizer to see it: a shorter
+core reset at a slow ``pclk`` can clear the core while the slave's request
+stays high, and the core, which after a reset serves a request only once it
+has seen the request low, then never answers the open access.
 
 A core reset (``rst_n``) alone does the following:
 
 - clears the sequencer, the event buffer, the pair table valid bits, the
   lanes, the sorter and the output. ``cand_valid`` and ``cand_data`` are 0
-  from the fourth rising ``clk`` edge after ``rst_n`` falls, so an event cut
-  by the reset may give only some of its words,
+  when sampled at the fourth rising ``clk`` edge after ``rst_n`` falls and at
+  every later edge of the reset, so an event cut by the reset may give only
+  some of its words,
 - returns every register to its reset value, so ``run`` is 0 and the
   resonance and window registers hold the values above,
 - keeps the table contents,

@@ -65,9 +65,10 @@ mantissa of 4096, so it is held at ``x = 15``, ``f = 4095``.
 With these functions ``b`` saturates only for muons from 60.5 to 63.5 GeV
 with ``|eta|`` below 0.64, where ``e / sigma`` exceeds 64.
 
-In the configuration files the unused bits 31:18 of the cos words carry the
-sign, as software writes a signed value, and bits 27:18 of the seed words
-carry the pattern ``a ^ 0x2A5``. The fit must read neither.
+In the configuration files bits 31:18 of the cos words, which the table
+stores and reads back, carry the sign, as software writes a signed value,
+and bits 27:18 of the seed words carry the pattern ``a ^ 0x2A5``. The fit
+must read neither.
 
 Lane schedule
 -------------

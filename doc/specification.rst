@@ -197,10 +197,11 @@ maximum delay of one ``clk`` period, and their hold checks are removed,
 because the handshake samples the held data only once the synchronized
 request or acknowledge shows it is stable.
 
-The behaviour of each reset alone, and the minimum reset length of 40 ns,
-are given in the interface document. The length covers two synchronizer
-stages of the slower clock (20 ns) and one handshake phase of the other
-clock.
+The behaviour of each reset alone, and the minimum reset length, are given
+in the interface document ("Resets"). The length lets a pulse on either pin
+span edges of its own clock, for that pin's synchronizer, and holds the
+core-in-reset flag high across a ``pclk`` edge, for the slave's
+synchronizer.
 
 Test
 ----

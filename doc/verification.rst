@@ -103,7 +103,8 @@ Runs
      - R11
    * - ``resets``
      - Both resets together, then each alone, at the minimum length of
-       40 ns, from random APB traffic and random objects. A core reset
+       40 ns that holds at the nominal clocks, at which the bench runs, from
+       random APB traffic and random objects. A core reset
        just before an event's output in the ``random`` case: its fourth
        word must be missing, ``cand_valid`` stays low, every access during
        the reset ends with ``pslverr``, registers read their reset values,
@@ -153,7 +154,8 @@ Reset timing
 ~~~~~~~~~~~~
 
 The bench holds the block to these readings of the Resets section of the
-interface specification:
+interface specification. It runs at the nominal clocks, where the minimum
+reset length is 40 ns:
 
 - After ``rst_n`` falls between edges ``t - 1`` and ``t``, a receiver may
   still sample old words at edges ``t`` to ``t + 2`` and must sample 0 from
@@ -340,8 +342,8 @@ specification defines at the ports:
   reset of the tail's valid bits, removed. The slot flops have no reset and
   are written before they are read. The loop clears its valid bits at the
   first reset edge, so the ten tail stages drain while the sorter lists are
-  still held in reset, because a 40 ns reset holds ``rst`` for about 35
-  edges.
+  still held in reset, because the bench's 40 ns reset holds ``rst`` for
+  about 35 edges of the nominal ``clk``.
 - The Q of one bit of the held chi2 of the third word inverted. The hold
   path then toggles the bit every cycle, and the word is read nine edges
   after the copy, an odd count, so it reads true. The copies of two events
