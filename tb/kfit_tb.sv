@@ -11,7 +11,7 @@ module kfit_tb;
   localparam int APB_TIMEOUT = 200;           // pclk cycles before an access counts as hung
   localparam real PCLK_HALF = 5.0;
   localparam real PCLK_PHASE = 0.307;         // odd picoseconds keep pclk edges off the even clk grid
-  localparam real RESET_NS = 40.0;            // minimum reset length of either pin
+  localparam real RESET_NS = 40.0;            // minimum reset length of either pin at the nominal clocks
   localparam real CORE_RESET_GRACE = 40.0;    // a core reset this close to completion may still end OKAY
 
   // REGISTER MAP
