@@ -288,8 +288,9 @@ Registers
 Every register is 32 bits wide and lives in the ``clk`` domain. An access
 crosses a four-phase handshake, so ``pready`` stays low for some ``pclk``
 cycles. At the nominal clocks a register or table access has four wait
-states, also when it ends with ``pslverr`` while the core is out of reset,
-and a ``COMMIT`` has six to nine, more for a smaller ``RES_MSQ``.
+states, also when it ends with ``pslverr``, except an access that a core
+reset refuses (see "Resets"), and a ``COMMIT`` has six to nine, more for a
+smaller ``RES_MSQ``.
 Bits that a table does not name read 0 and are ignored on write.
 
 .. list-table::
@@ -550,7 +551,8 @@ its access phase, one ``pclk`` edge after the setup phase.
 The core-in-reset flag reaches the slave through two ``pclk`` flops. After a
 core reset, an access whose setup phase is sampled at the second ``pclk``
 edge after the core leaves reset, or later, is served. One sampled at the
-first such edge ends with ``pslverr`` and has no effect.
+first such edge ends with ``pslverr`` after one wait state and has no
+effect.
 
 The minimum reset length for either pin is four periods of the slower clock,
 and at least 40 ns. At the nominal clocks that is 40 ns. A pulse on either
